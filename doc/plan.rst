@@ -1,0 +1,208 @@
+Skive-VRF plan
+==============
+
+Skive-VRF is the vector register file and read-port arbiter of one core of a
+64-core server processor. It holds 64 physical vector registers of 4,096 bits
+for eight 64-bit lanes, selects up to two micro-ops a cycle from a 32-entry
+issue queue, grants their source reads on four bank pairs or an operand cache,
+and delivers the operands at the lanes four cycles after selection. It is
+built in ASAP7 at 850 MHz (1.176 ns) as a top level, ``skive_vrf``, with four
+hardened copies of ``vrf_slice`` (``u_slice0`` to ``u_slice3``, west to east)
+and 36 SRAM macros. The ports and their cycle behaviour are in the interface
+document; this page says how the block produces them.
+
+Register file organization
+--------------------------
+
+A micro-op works on one element group of 512 bits, 128 bits in each slice.
+A register has eight element groups. Each slice holds its quarter of every
+register in four bank pairs, and a bank pair is two ``fakeregfile_128x64``
+macros side by side (lane ``2s`` in bits 63 to 0, lane ``2s+1`` in bits 127 to
+64), so it reads one 128-bit row and writes one row per cycle.
+
+For a tag ``{preg, egroup}`` the bank pair is ``(preg + egroup) mod 4`` and the
+row is ``{preg, egroup[2]}``. Consecutive element groups of one register
+rotate through the bank pairs. For example, register 9, element group 6 is in
+bank pair 3, row 19.
+
+Pipeline
+--------
+
+Cycle 0 is the select cycle. Every stage boundary is a register.
+
+===== ============== ===============================================================================
+cycle where          work
+===== ============== ===============================================================================
+D     top            dispatch writes the entry flops and the payload row (end of D)
+0     top            select, grant, cancel and re-arm; tag update; grant registers load at the end
+1     top to slices  grant wires cross to each slice into its grant input registers; payload row address sampled
+2     slice          bank pair read addresses applied and sampled at the end; payload data registered
+3     slice          bank data (218 ps after the edge) and cache slots pass the crossbar into the
+                     operand registers; fills are written into their slots
+4     slice, top     operand registers drive the north edge; lane control registers drive the south edge
+===== ============== ===============================================================================
+
+Select to operands at the lane edge is four cycles, within the five allowed.
+
+A writeback follows its wakeup (cycle ``t``) by one cycle. The slice registers
+it at the end of ``t+1`` and writes the bank pair at the end of ``t+2``. A
+consumer made ready by the wakeup can be selected in ``t+1`` at the earliest
+and samples the bank at the end of ``t+3``, one edge after the write.
+
+An operand-cache fill allocated in cycle 0 is written into its slot at the end
+of cycle 3, and a micro-op that hits it is selected in cycle 1 or later and
+reads the slot in cycle 4 or later. A slot replaced in cycle 0 still gives its
+old data to a micro-op that hit it in cycle 0, because that micro-op reads it in
+cycle 3.
+
+Top units
+---------
+
+Dispatch and allocation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half allocates the lowest-numbered entry that was empty in the previous
+cycle and was not allocated then. This excludes an entry freed by a grant in
+the previous cycle, whose payload row is still being read, and it lets
+``dispatch_ready`` be a register computed from the previous cycle's valid bits
+and allocation, away from the select loop. At dispatch the block computes for
+each source its bank pair (one-hot), whether an earlier source names the same
+register (a duplicate), and for each pair of sources whether they fall in one
+bank pair with different rows. It also compares the sources with the wakeups
+of the same cycle.
+
+Issue queue
+~~~~~~~~~~~
+
+32 entries in two halves of 16. Valid, per-source valid, ready, tag, bank pair
+and duplicate bits, the pair-conflict bits and the age matrix are flops. The
+age matrix is kept as two 16 x 16 blocks inside the halves and one 16 x 16
+cross block that tells whether an entry of half 0 is older than an entry of
+half 1. The 92-bit payload of each half is held in two ``fakeregfile_32x46``
+macros (bits 45 to 0 and 91 to 46), in rows 0 to 15; the top address bit is
+tied low.
+
+Select, port grant, cancel and re-arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the one-cycle loop. Each half picks its oldest ready entry from its
+own block of the age matrix; the cross block, indexed by the two picks, tells
+which is older. The picks' sources are compared with the cache tags, the
+claims are formed, the younger pick is checked against the older one's claim,
+and the outcome updates the entry valid bits, the tag array and the grant
+registers at the end of the cycle. The loop may not be pipelined: a cancelled
+micro-op must be selectable in the next cycle.
+
+Operand-cache tags
+~~~~~~~~~~~~~~~~~~
+
+``OCACHE_ENTRIES`` slots, each a valid bit and a 9-bit tag, and a round-robin
+pointer. The loop and the tag comparison are written for up to 16 slots.
+
+Grant registers and the slice interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant registers load at the end of cycle 0 and drive all four slices
+directly. The same values go to every slice.
+
+========================= ===== ======================================================================
+slice port                width meaning
+========================= ===== ======================================================================
+grant_read_valid          4     bank pair ``b`` is read
+grant_read_row            28    its row (``7b +: 7``)
+grant_operand_valid       6     operand ``o`` is valid
+grant_operand_select      30    its source (``5o +: 5``): ``{1, slot}`` for a cache slot, ``{0, 00, bank pair}``
+grant_fill_valid          2     fill ``f`` writes a slot
+grant_fill_slot           8     its slot (``4f +: 4``)
+grant_fill_bank           4     the bank pair whose read data it takes (``2f +: 2``)
+grant_status_clear        1     the applied ``status_clear`` (held at 0 by core reset)
+core_rst_n                1     distributed core reset, active low, synchronous
+ring_rst_n                1     distributed ring reset, active low, synchronous to ``ring_clk``
+ring_in_shift             1     registered ring strobe from the top
+ring_in_capture           1     registered ring strobe from the top
+ring_in_data              1     serial ring data from the previous node
+ring_out_data             1     this node's ring bit, to the next node
+scan_in, scan_out         2     chain 0 ``core_clk``, chain 1 ``ring_clk``
+========================= ===== ======================================================================
+
+The slice also has ``core_clk``, ``ring_clk``, ``scan_en`` and the north-edge
+ports of one slice (``operand_*``, ``writeback_*``), named as at the top.
+
+Lane control
+~~~~~~~~~~~~
+
+The payload row address of each granted micro-op is sampled by its macros at
+the end of cycle 1. The data is registered at the end of cycles 2 and 3 and
+leaves on ``lane_*`` in cycle 4, with the operands.
+
+Refill pipeline
+~~~~~~~~~~~~~~~
+
+The 576-bit refill bus and its valid pass two register stages in the top,
+stage 1 at the west end of the south strip and stage 2 at the east end. The
+data stages are clock gated by the valid of the stage before them and have no
+reset.
+
+Configuration ring node and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring strobes and data are registered at the top's edge and drive every
+node. The top node holds ring positions 0 to 2 and the held configuration in
+the ring domain, and a toggle that flips on each update. The toggle crosses to
+``core_clk`` through a two-flop synchronizer without reset. The core keeps the
+last toggle it has seen, and applies the held configuration when the
+synchronizer output differs from it. During a core reset the applied
+configuration is held at its defaults and the last-seen toggle follows the
+synchronizer, so the release of a core reset never looks like an update. A
+pending flag, 0 outside reset, records any toggle change during the reset, and
+the held configuration is applied at the first edge after the reset ends if
+it is set.
+
+A ring reset returns the positions and the held configuration to their
+defaults and clears the toggle. At the first edge after the reset ends the
+toggle flips once, so the core applies the defaults.
+
+Each reset pin passes a two-flop synchronizer (``vrf_sync``) and a
+distribution register in the top, and one more register where it is used
+(the top's own logic and each slice), then resets the logic synchronously,
+because the kit's scan flip-flops have no asynchronous reset. The edges are in
+the interface document.
+
+Slice units
+-----------
+
+Grant input registers take the grant bundle at the end of cycle 1. In cycle 2
+the read valid bits and rows drive the bank pairs' read ports, and the operand
+selects, operand valid bits and fills pass to a second register stage. In
+cycle 3 the crossbar forms each operand from the bank pairs' read data or a
+cache slot, and the fills take their bank pair's read data into the slot. The
+operand registers and the slot registers are clock gated by their valid or
+write enable.
+
+Each slice registers its writebacks at the end of the cycle in which they
+arrive and writes them into the bank pairs at the end of the next cycle. A
+collision writes port 0 and sets the sticky bit, which crosses to the ring
+domain through a two-flop synchronizer.
+
+Clocks, modes and wrappers
+--------------------------
+
+================= ========================== ===============================================
+clock             period                     registers
+================= ========================== ===============================================
+``core_clk``      1.176 ns (``func``)        everything but the ring nodes
+                  10 ns (``shift``)
+``ring_clk``      10 ns                      ring nodes, ring reset synchronizer
+================= ========================== ===============================================
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Clock gates
+are the kit's ICG cell behind ``vrf_clock_gate``, with its test enable on
+``scan_en``. SRAMs sit behind ``vrf_payload_ram`` and ``vrf_bank_ram``, and
+synchronizers behind ``vrf_sync``.
+
+Operand-cache size
+------------------
+
+``OCACHE_ENTRIES`` is a package parameter (``vrf_pkg``), set after the first
+synthesis to bring the placed design nearest 113,000 cells. The counts for
+each setting tried are in the run records.

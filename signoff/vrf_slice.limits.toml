@@ -1,0 +1,36 @@
+# Skive-VRF slice: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+[timing]
+max_delay_ns = 1.176
+
+# Clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
