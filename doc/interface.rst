@@ -239,7 +239,8 @@ Fills replace slots in round-robin order: the first fill of a cycle takes the
 slot at the replacement pointer and the second the next slot, and the pointer
 advances past the slots taken. A filled tag can hit from the next cycle. A
 fill whose tag matches a wakeup of the same cycle leaves its slot invalid. A
-disabled cache neither hits nor fills, and keeps its slots and pointer.
+disabled cache neither hits nor fills, and keeps its pointer. Wakeups still
+invalidate its slots, so that it holds no stale tag when it is enabled again.
 
 Writeback
 ~~~~~~~~~

@@ -206,3 +206,16 @@ Operand-cache size
 ``OCACHE_ENTRIES`` is a package parameter (``vrf_pkg``), set after the first
 synthesis to bring the placed design nearest 113,000 cells. The counts for
 each setting tried are in the run records.
+
+ECO revision
+------------
+
+The ECO revision (``skive_vrf-eco``) adds a 3-bit count of consecutive
+cancels of the younger pick. While the count is four, the younger pick wins a
+contested bank pair, and a grant of the younger pick clears the count. The
+count saturates at four, so that a younger pick that only makes a conflict
+fill keeps its priority until it is granted. The slices and the clock tree
+are frozen, and at most 300 top cells may be added or moved. The base layout
+therefore keeps a lower placement density beside the grant logic and at least
+100 ps of setup slack on the loop. The base revision ships without the
+change, and both are signed off.

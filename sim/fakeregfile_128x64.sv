@@ -1,0 +1,29 @@
+// Simulation model of the kit's 128 x 64 register-file macro
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  // A read and a write of one row at one edge return the old data, because both use nonblocking updates.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+endmodule
