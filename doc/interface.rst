@@ -191,8 +191,7 @@ Select, grant and cancel
 In each cycle every half picks its oldest micro-op whose sources are all ready.
 The port grant then decides each pick's outcome in the same cycle:
 
-1. A source *hits* when the operand cache holds its tag and the cache is
-   enabled. A source that is valid, is the first source of the micro-op with
+1. A source *hits* when the operand cache holds its tag. A source that is valid, is the first source of the micro-op with
    its physical register, and does not hit *needs a read* of its row.
 2. A pick *conflicts with itself* when two of its sources that need a read
    fall in the same bank pair (their rows then differ). Such a pick *claims*
@@ -238,9 +237,11 @@ until two are taken:
 Fills replace slots in round-robin order: the first fill of a cycle takes the
 slot at the replacement pointer and the second the next slot, and the pointer
 advances past the slots taken. A filled tag can hit from the next cycle. A
-fill whose tag matches a wakeup of the same cycle leaves its slot invalid. A
-disabled cache neither hits nor fills, and keeps its pointer. Wakeups still
-invalidate its slots, so that it holds no stale tag when it is enabled again.
+fill whose tag matches a wakeup of the same cycle leaves its slot invalid.
+While ``reuse_fill_enable`` is 0 the reads of granted picks make no fills, so
+the cache holds only conflict fills. Conflict fills are never turned off,
+because a micro-op whose sources need two rows of one bank pair could not be
+granted without them.
 
 Writeback
 ~~~~~~~~~
@@ -267,7 +268,7 @@ nodes. Positions 0 to 2 are in the top and position ``3+s`` is in slice ``s``.
 ======== ============================ ======== ==========================================
 position name                         default  meaning
 ======== ============================ ======== ==========================================
-0        ``ocache_enable``            1        the operand cache hits and fills
+0        ``reuse_fill_enable``        1        granted reads fill the operand cache
 1        ``dual_issue_enable``        1        the younger pick may proceed
 2        ``status_clear``             0        while applied as 1, every collision bit is held at 0
 3 to 6   ``collision`` of slice 0-3   0        sticky writeback collision bit (read only)
