@@ -126,7 +126,8 @@ ring_in_capture   in    1      load status and held configuration into the ring
 ring_out_data     out   1      serial data out of the ring (registered)
 ================= ===== ====== ================================================
 
-All ring ports are synchronous to ``ring_clk``.
+All ring ports are synchronous to ``ring_clk``. The scan ports serve the
+``shift`` mode only, and ``scan_out`` has no defined value in functional mode.
 
 Normal operation
 ----------------
@@ -290,9 +291,10 @@ cycle after edge ``r`` is position 6 as it was just before edge ``r``.
 Shifting seven bits in therefore leaves the first bit at position 6 and the
 last at position 0.
 
-The core applies an updated configuration within four ``core_clk`` edges after
-the third ``core_clk`` edge that follows the updating ``ring_clk`` edge.
-Software must not rely on the exact edge. A collision bit set in the core is
+The core applies an updated configuration at the third or fourth
+``core_clk`` edge after the ``ring_clk`` edge at which the update acts, because
+the update crosses a two-flop synchronizer. Software must not rely on the exact
+edge, and changes the configuration only while the queue is empty. A collision bit set in the core is
 visible to a capture from the third ``ring_clk`` edge after it is set.
 
 Resets
@@ -323,7 +325,9 @@ returns the applied configuration to its defaults, and clears the collision
 bits. The register contents in the bank pairs and the payload rows are kept.
 While it acts, ``dispatch_ready``, ``operand_valid``, ``lane_valid`` and
 ``refill_out_valid`` are 0, and dispatches, wakeups, writebacks and refills
-are ignored. ``dispatch_ready`` can rise after edge 5 of the release, so the
+are ignored. The data outputs (``operand_data``, ``lane_payload``,
+``refill_out_data``, ``refill_out_ecc``) are undefined from the first reset
+edge until their next valid cycle. ``dispatch_ready`` can rise after edge 5 of the release, so the
 first dispatch is accepted at edge 6.
 
 A ring update whose core side is seen while the core is in reset is not lost:
