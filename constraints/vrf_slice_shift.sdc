@@ -1,0 +1,65 @@
+# vrf_slice, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan_en is held high for the whole shift, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Scan chains, 40% of the shift period
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
+
+# Functional ports keep their functional budgets
+set writeback_ports [get_ports writeback_*]
+set_input_delay {*}$core_outside -max 470 $writeback_ports
+set_input_delay {*}$core_outside -min 0 $writeback_ports
+
+set operand_ports [get_ports operand_*]
+set_output_delay {*}$core_outside -max 470 $operand_ports
+set_output_delay {*}$core_outside -min 0 $operand_ports
+
+set grant_ports [get_ports {grant_* core_rst_n}]
+set_input_delay {*}$core_outside -max 706 $grant_ports
+set_input_delay {*}$core_outside -min 0 $grant_ports
+
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_data]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_data]
+
+# Clock crossing
+# The collision bit still crosses into the ring node's synchronizer while the
+# clocks shift. We keep the functional one-core-period bound on it.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Hold between the asynchronous clocks has no meaning
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

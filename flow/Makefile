@@ -1,0 +1,100 @@
+# OpenROAD-flow-scripts runs of the slice and the top, outputs in build/flow/LEVEL
+
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(CURDIR)/..)
+BUILD := $(ROOT)/build/flow
+NUM_CORES ?= 6
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 is kept out because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+SLICE = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/vrf_slice/config.mk WORK_HOME=$(BUILD)/vrf_slice
+TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/skive_vrf/config.mk WORK_HOME=$(BUILD)/skive_vrf
+
+SLICE_RESULTS := $(BUILD)/vrf_slice/results/asap7/vrf_slice/base
+SLICE_REPORTS := $(BUILD)/vrf_slice/reports/asap7/vrf_slice/base
+TOP_REPORTS := $(BUILD)/skive_vrf/reports/asap7/skive_vrf/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image \
+	slice-cts slice-route slice-final top-cts top-route top-final \
+	top-synth top-floorplan top-place top-report top-image clean-slice clean-top
+
+# Slice
+slice-synth:
+	$(SLICE) synth
+
+slice-floorplan:
+	$(SLICE) floorplan
+
+slice-place:
+	$(SLICE) place
+
+# The abstract is written from the placed slice, one corner per session, so
+# that each Liberty view keeps its own corner's clock-to-output times. The
+# placed slice has no clock tree, and the clock-tree-path arcs taken from its
+# unbuffered clock nets (1.7 to 2.5 ns) would be subtracted from every slice
+# path at the top, so they are dropped. The top then times the slice pins
+# against an ideal clock, as it does its own registers.
+slice-abstract: slice-place $(SLICE_RESULTS)/vrf_slice.lef
+
+$(SLICE_RESULTS)/vrf_slice.lef: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(SLICE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
+	python3 $(ROOT)/flow/scripts/ideal_clock_views.py $(SLICE_RESULTS)/vrf_slice_slow.lib \
+	  $(SLICE_RESULTS)/vrf_slice_fast.lib $(SLICE_RESULTS)/vrf_slice_typ.lib
+
+slice-cts:
+	$(SLICE) cts
+
+slice-route:
+	$(SLICE) route
+
+slice-final:
+	$(SLICE) finish
+
+slice-report:
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl
+
+# The pictures are drawn at 2400 pixels, so that the top shows its cells,
+# and cut to 900 pixels and eight colors to keep them small.
+slice-image:
+	$(SLICE) run OR_ARGS=-gui RUN_SCRIPT=$(ROOT)/flow/scripts/save_layout.tcl
+	convert $(SLICE_REPORTS)/placed.png -resize 900x -colors 8 PNG8:$(SLICE_REPORTS)/placed_small.png
+
+# Top
+top-synth: slice-abstract
+	$(TOP) synth
+
+top-floorplan: slice-abstract
+	$(TOP) floorplan
+
+# Straight out of placement the top misses by up to 100 ps, so it also gets
+# the flow's post-placement timing repair.
+top-place: slice-abstract
+	$(TOP) place place_repair_timing
+
+top-cts: slice-abstract
+	$(TOP) cts
+
+top-route: slice-abstract
+	$(TOP) route
+
+top-final: slice-abstract
+	$(TOP) finish
+
+top-report:
+	$(TOP) run PLACED=3_6_place_repair_timing RUN_SCRIPT=$(ROOT)/flow/scripts/report_placed.tcl
+
+top-image:
+	$(TOP) run OR_ARGS=-gui PLACED=3_6_place_repair_timing \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/save_layout.tcl
+	convert $(TOP_REPORTS)/placed.png -resize 900x -colors 8 PNG8:$(TOP_REPORTS)/placed_small.png
+
+clean-slice:
+	rm -rf $(BUILD)/vrf_slice
+
+clean-top:
+	rm -rf $(BUILD)/skive_vrf

@@ -1,0 +1,91 @@
+# skive_vrf, the top level with four placed copies of the hardened slice
+
+SKIVE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SKIVE_HOME
+export FLOW_SCRIPTS = $(SKIVE_HOME)/flow/scripts
+SLICE_VIEWS = $(SKIVE_HOME)/build/flow/vrf_slice/results/asap7/vrf_slice/base
+
+export DESIGN_NAME = skive_vrf
+export PLATFORM = asap7
+
+# Sources
+# vrf_slice comes in as a hardened block through its abstract, so none of
+# its own RTL is read here.
+export VERILOG_FILES = $(addprefix $(SKIVE_HOME)/rtl/, \
+  vrf_pkg.sv \
+  vrf_clock_gate.sv \
+  vrf_sync.sv \
+  vrf_reset_sync.sv \
+  vrf_ring_top.sv \
+  vrf_dispatch.sv \
+  vrf_issue_half.sv \
+  vrf_age_matrix.sv \
+  vrf_tag_array.sv \
+  vrf_select_grant.sv \
+  vrf_payload_ram.sv \
+  vrf_lane_control.sv \
+  vrf_refill.sv \
+  skive_vrf.sv)
+export SDC_FILE = $(SKIVE_HOME)/constraints/skive_vrf_func.sdc
+
+# Libraries
+# The slice's Liberty views were written one corner per session from its
+# placed database.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/vrf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/vrf_slice_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS)/vrf_slice.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib $(SLICE_VIEWS)/vrf_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis, as for the slice
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The die is four slices and three 10.2 um channels wide, with the slices
+# against the north edge and a 70.2 um strip below them.
+export DIE_AREA = 0 0 465.856 155.52
+export CORE_AREA = 1.08 1.08 464.776 154.44
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+# The row halo is wider than half a slice channel, so the channels and the
+# margins beside the slices get no rows.
+export MACRO_ROWS_HALO_X = 5.7
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Routing layers
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The top's cells fill about 12% of the free core, so routability-driven
+# placement has nothing to gain. With it on, it inflated the cells by 288%
+# and diverged (GPL-0305).
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
+export TNS_END_PERCENT = 100
+
+# Scan
+# Flops are swapped for scan flops and stitched by location after a rough
+# placement. The flow leaves scan_en free in the SDC, so that the shift paths
+# get hold repair as well.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+export SKIVE_FLOW = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIVE_SDC = $(SKIVE_HOME)/constraints/skive_vrf_func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,89 @@
+# vrf_slice, hardened once and placed four times at the top
+
+SKIVE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SKIVE_HOME
+export FLOW_SCRIPTS = $(SKIVE_HOME)/flow/scripts
+
+export DESIGN_NAME = vrf_slice
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES = $(addprefix $(SKIVE_HOME)/rtl/, \
+  vrf_pkg.sv \
+  vrf_clock_gate.sv \
+  vrf_sync.sv \
+  vrf_bank_ram.sv \
+  vrf_bank_pair.sv \
+  vrf_slice_grant.sv \
+  vrf_operand_cache.sv \
+  vrf_crossbar.sv \
+  vrf_writeback.sv \
+  vrf_ring_slice.sv \
+  vrf_slice.sv)
+export SDC_FILE = $(SKIVE_HOME)/constraints/vrf_slice_func.sdc
+
+# Libraries
+# LVT comes first, so flops and clock buffers are LVT. RVT stays loaded
+# because the SDC's port driver and the instantiated ICG are RVT cells. The
+# flow times the slow and fast corners; the typical one is read only to
+# write the slice's typical view.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# Yosys's own Verilog frontend rejects the package imports in the module
+# headers, so the RTL is read through slang. The stock adder map and yosys's
+# internal abc pass are left out, and ABC maps once, for delay, on the slow
+# corner's Liberty.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export DIE_AREA = 0 0 106.0 84.24
+export CORE_AREA = 1.08 1.08 104.92 83.16
+# ABC's buffers are removed here and placement buffers again where it needs
+# to. With them the netlist was 38% SLVT, against the 25% allowed.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# The M5 straps are the slice's supply pins. The pin plan reads the same
+# figures to keep M5 signal pins clear of them.
+export SLICE_STRAP_WIDTH = 0.216
+export SLICE_STRAP_SPACING = 0.552
+export SLICE_STRAP_PITCH = 5.4
+export SLICE_STRAP_OFFSET = 1.35
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# Scan
+# Flops are swapped for scan flops and stitched by location after a rough
+# placement. The flow leaves scan_en free in the SDC, so that the shift paths
+# get hold repair as well.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+export SKIVE_FLOW = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIVE_SDC = $(SKIVE_HOME)/constraints/vrf_slice_func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
