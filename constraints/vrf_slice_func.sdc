@@ -84,3 +84,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Scan enable, a static test input timed like the scan ports
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# In the flow only, where scan_en is left free: the tester holds scan_en for
+# many cycles around each change, and sign-off times it in the shift mode at
+# 10 ns, so here it gets eight core_clk cycles for setup instead of one.
+if {[info exists ::env(SKIVE_FLOW)]} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
+}

@@ -200,6 +200,69 @@ are the kit's ICG cell behind ``vrf_clock_gate``, with its test enable on
 ``scan_en``. SRAMs sit behind ``vrf_payload_ram`` and ``vrf_bank_ram``, and
 synchronizers behind ``vrf_sync``.
 
+Floorplan
+---------
+
+The slice is 106.0 x 84.24 um. Its width comes from the macro row: eight
+``fakeregfile_128x64`` of 8.36 um and four 8 um pin channels take 98.88 um,
+and 2.0 um at each edge and 1.04 um between pairs bring it to 106.0 um. The
+kit macro has all its pins on one vertical M4 edge, so the west (low-lane)
+macro of each pair is turned (R180) and the east one mirrored (MX), and both
+pin edges face the pair's channel, which carries the pair's address, write
+data and read data. The height is a 4.32 um strip for the grant registers
+under the macros, the 33.6 um macro row, and 46.3 um above it for the
+crossbar, the cache slots and the operand registers. The core is
+8,518.9 um2, of which the macros take 2,247.2 um2. At 53% standard-cell
+utilization of the rest, the slice holds 3,324 um2 of cells. The operand and
+writeback pins are on the north edge and the grant, reset, ring and scan pins
+on the south edge, on M3 and M5. The slice routes on M2 to M5, and its M5
+supply straps are its supply pins.
+
+The top is 465.9 x 155.5 um, about 3:1. The slices stand against the north
+edge of its core from x = 5.616 um every 116.208 um, which leaves 10.2 um
+channels (at most 12 um are allowed) and puts the slices' M3 and M5 pins on
+the top's tracks, right under the top's own operand and writeback pins. The
+south strip is 70.2 um tall. The select, grant and tag logic sits at its
+centre under the ``u_slice1``/``u_slice2`` boundary, with half 0's queue to
+the west and half 1's to the east. Each half's two payload macros face each
+other across an 8 um channel at the south edge, 58 um from the centre, under
+the half's dispatch and lane pins. Refill stage 1 is fenced into the west
+12 um of the strip and stage 2 into the east 12 um, and the bus runs between
+them. The ring node is near the west edge with the ring pins. A region
+beside the grant logic is held at a lower placement density through global
+placement, so that the ECO finds room there. The top routes signals on M2 to
+M7 and uses M8 and M9 for its power mesh.
+
+The static IR-drop limit of 3% is shared as 2% for the top and 1% for each
+slice, because the drops add.
+
+Scan
+----
+
+Every flop is a kit scan flop (``SDFH``). The flow swaps them in after the
+floorplan and stitches one chain per clock by location, so that no chain
+mixes ``core_clk`` and ``ring_clk`` and none ends on a synchronizer's first
+stage. The SDFH output is inverted, so each chain inverts at every stage.
+
+======= ================= =========================================================
+chain   clock             path
+======= ================= =========================================================
+0       ``core_clk``      the top's own flops
+1       ``ring_clk``      the top's ring flops, then chain 1 of slices 0 to 3
+2 to 5  ``core_clk``      chain 0 of slices 0 to 3
+======= ================= =========================================================
+
+Reset lengths
+-------------
+
+A reset takes effect four edges after its synchronizer first samples the pin,
+and the first sample can be one edge late, so it clears the logic by the
+sixth edge after the pin falls. The specification asks for 16 ``core_clk``
+cycles and 8 ``ring_clk`` cycles, which leaves margin for the pin's own
+glitch filtering on the board and for a clock that is still starting. During a
+core reset the ring keeps running, and an update in that time is applied when
+the core reset ends.
+
 Operand-cache size
 ------------------
 
