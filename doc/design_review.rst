@@ -19,8 +19,8 @@ R1   A consumer woken in cycle 10 and selected in 11 read the bank  serious  The
      hit the last reader of the old value instead.                          new wakeup comes no earlier than the cycle after the last      one cycle before the new wakeup; bench assertion on
                                                                             grant of an old reader.                                        the lanes' rule
 R2   A reuse fill made in the cycle of the new value's wakeup       serious  The R1 rule, and a fill whose tag matches a wakeup of the       bench ``directed``; operand-cache model
-     kept the old value, and later consumers hit stale data.                same cycle leaves its slot invalid.                            (``model/ocache.m``), with the rule switched off as
-                                                                                                                                           its failing case
+     kept the old value, and later consumers hit stale data.                same cycle leaves its slot invalid.                            (``model/ocache.m``), which finds the stale hit with
+                                                                                                                                           the fill rule off and the lanes one cycle early
 R3   The throughput figure was either trivial (difference 2 only)   serious  Workload with differences 1, 2 and 3, the dispatch pairing      bench ``workload`` (``uops_per_kcycle``, at least
      or unreachable (elements alternating between halves).                   rule, half the instructions waiting on wakeups; a second run    1,700) and ``alternating`` (information)
                                                                             prints the alternating figure for information.
