@@ -63,9 +63,11 @@
       "+test=alternating",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=resets",
       "+test=ring",
-      "+test=directed"
+      "+test=directed",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },
@@ -73,6 +75,7 @@
   "model": "model/skive_vrf_model.sv",
   "macros": [
     "fakeregfile_32x46",
+    "fakeregfile_128x64",
     "vrf_slice"
   ],
   "platform": "asap7",

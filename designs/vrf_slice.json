@@ -63,9 +63,11 @@
       "+test=alternating",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=resets",
       "+test=ring",
-      "+test=directed"
+      "+test=directed",
+      "+test=protocol"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

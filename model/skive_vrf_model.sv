@@ -1,8 +1,4 @@
-// Reference model of skive_vrf for the testbench, cycle accurate at the ports (not synthesized).
-// We keep the queue, the operand-cache tags, the bank pairs and the ring as plain arrays and step them at
-// each edge of their clock. A core edge first moves the grant pipeline, the writebacks and the refill beats,
-// then runs the select, grant, fills, wakeups and dispatch of the cycle that ends there. Outputs are registered
-// as in the block, and the *_known outputs tell the bench where the interface defines them.
+// Reference model of skive_vrf for the testbench, cycle accurate at the ports
 module skive_vrf_model
   import vrf_pkg::*;
 (
@@ -67,7 +63,7 @@ module skive_vrf_model
   localparam int ROWS = 2 ** ROW_BITS;
   localparam int ENTRY_BITS = $clog2(HALF_ENTRIES);
 
-  // bit 0 ocache_enable, bit 1 dual_issue_enable, bit 2 status_clear
+  // bit 0 reuse_fill_enable, bit 1 dual_issue_enable, bit 2 status_clear
   localparam logic [2:0] CONFIG_DEFAULT = 3'b011;
   localparam logic [6:0] RING_DEFAULT = {4'b0000, CONFIG_DEFAULT};
 
@@ -191,7 +187,7 @@ module skive_vrf_model
   endfunction
 
   // Sources that need a read, and the bank pairs that the pick claims
-  function automatic pick_t evaluate_pick(entry_t op, int entry, logic ocache_enable);
+  function automatic pick_t evaluate_pick(entry_t op, int entry);
     pick_t      pick;
     logic [1:0] pair [SOURCES];
     logic       duplicate;
@@ -208,7 +204,7 @@ module skive_vrf_model
         end
       end
       pair[k] = bank_of(source_tag(op, k));
-      pick.need_read[k] = op.src_valid[k] && !duplicate && !(ocache_enable && cached(source_tag(op, k)));
+      pick.need_read[k] = op.src_valid[k] && !duplicate && !cached(source_tag(op, k));
     end
 
     for (int k = SOURCES - 1; k >= 0; k--) begin
@@ -362,7 +358,7 @@ module skive_vrf_model
 
   // Select, grant, cancel, fills, wakeups and dispatch of one cycle
   task automatic issue(input logic [2:0] config_now);
-    logic                    ocache_enable;
+    logic                    reuse_fill_enable;
     logic                    dual_issue_enable;
     logic [HALF_ENTRIES-1:0] was_valid [2];
     logic [HALF_ENTRIES-1:0] filled [2];
@@ -376,7 +372,7 @@ module skive_vrf_model
     int                      slot;
     entry_t                  op;
 
-    ocache_enable = config_now[0];
+    reuse_fill_enable = config_now[0];
     dual_issue_enable = config_now[1];
 
     // oldest ready entry of each half
@@ -388,7 +384,7 @@ module skive_vrf_model
           best = e;
         end
       end
-      pick[h] = (best < 0) ? '0 : evaluate_pick(queue[h][best], best, ocache_enable);
+      pick[h] = (best < 0) ? '0 : evaluate_pick(queue[h][best], best);
     end
 
     // port grant
@@ -401,7 +397,7 @@ module skive_vrf_model
     proceed[order[1]] = pick[order[1]].present && dual_issue_enable
                         && (pick[order[1]].claim & pick[order[0]].claim) == '0;
 
-    // fill candidates: conflict fills, then reads of granted picks
+    // fill candidates: conflict fills, then reuse fills
     fill_count = 0;
     for (int i = 0; i < 2; i++) begin
       h = order[i];
@@ -412,7 +408,7 @@ module skive_vrf_model
     end
     for (int i = 0; i < 2; i++) begin
       h = order[i];
-      if (proceed[h] && !pick[h].self_conflict) begin
+      if (reuse_fill_enable && proceed[h] && !pick[h].self_conflict) begin
         for (int k = 0; k < SOURCES; k++) begin
           if (pick[h].need_read[k]) begin
             fill_tag[fill_count] = source_tag(queue[h][pick[h].entry], k);
@@ -442,7 +438,7 @@ module skive_vrf_model
         queue[h][pick[h].entry].valid = 1'b0;
         grant_count++;
         for (int k = 0; k < SOURCES; k++) begin
-          if (op.src_valid[k] && ocache_enable && cached(source_tag(op, k))) begin
+          if (op.src_valid[k] && cached(source_tag(op, k))) begin
             hit_count++;
           end
         end
@@ -455,15 +451,13 @@ module skive_vrf_model
         slot_valid[i] = 1'b0;
       end
     end
-    if (ocache_enable) begin
-      taken = (fill_count < 2) ? fill_count : 2;
-      for (int f = 0; f < taken; f++) begin
-        slot = (fill_pointer + f) % OCACHE_ENTRIES;
-        slot_tag[slot] = fill_tag[f];
-        slot_valid[slot] = !woken(fill_tag[f]);
-      end
-      fill_pointer = (fill_pointer + taken) % OCACHE_ENTRIES;
+    taken = (fill_count < 2) ? fill_count : 2;
+    for (int f = 0; f < taken; f++) begin
+      slot = (fill_pointer + f) % OCACHE_ENTRIES;
+      slot_tag[slot] = fill_tag[f];
+      slot_valid[slot] = !woken(fill_tag[f]);
     end
+    fill_pointer = (fill_pointer + taken) % OCACHE_ENTRIES;
 
     // wakeups of queued sources
     for (h = 0; h < 2; h++) begin

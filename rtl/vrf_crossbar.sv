@@ -18,31 +18,29 @@ module vrf_crossbar
   output logic [OPERANDS*LANE_BITS-1:0]               operand_data
 );
 
-  logic [OPERANDS-1:0][LANE_BITS-1:0] slot_term;
-  logic [OPERANDS-1:0][LANE_BITS-1:0] bank_term;
   logic [OPERANDS-1:0][LANE_BITS-1:0] operand_next;
 
-  // Slot terms
-  always_comb begin
-    for (int o = 0; o < OPERANDS; o++) begin
-      slot_term[o] = '0;
+  // Operand select
+  for (genvar o = 0; o < OPERANDS; o++) begin : g_select
+    logic [LANE_BITS-1:0] slot_term;
+    logic [LANE_BITS-1:0] bank_term;
+
+    always_comb begin
+      slot_term = '0;
       for (int i = 0; i < OCACHE_ENTRIES; i++) begin
-        slot_term[o] = slot_term[o] | ({LANE_BITS{select_slot[o][i]}} & slot_data[i]);
+        slot_term = slot_term | ({LANE_BITS{select_slot[o][i]}} & slot_data[i]);
       end
     end
-  end
 
-  // Bank terms
-  always_comb begin
-    for (int o = 0; o < OPERANDS; o++) begin
-      bank_term[o] = '0;
+    always_comb begin
+      bank_term = '0;
       for (int b = 0; b < BANK_PAIRS; b++) begin
-        bank_term[o] = bank_term[o] | ({LANE_BITS{select_bank[o][b]}} & bank_read_data[b]);
+        bank_term = bank_term | ({LANE_BITS{select_bank[o][b]}} & bank_read_data[b]);
       end
     end
-  end
 
-  assign operand_next = slot_term | bank_term;
+    assign operand_next[o] = slot_term | bank_term;
+  end
 
   // Operand valid
   always_ff @(posedge clk) begin

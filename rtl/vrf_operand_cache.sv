@@ -13,13 +13,17 @@ module vrf_operand_cache
   logic [1:0][LANE_BITS-1:0] fill_data;
 
   // Fill data select
-  always_comb begin
-    for (int f = 0; f < 2; f++) begin
-      fill_data[f] = '0;
+  for (genvar f = 0; f < 2; f++) begin : g_fill
+    logic [LANE_BITS-1:0] selected;
+
+    always_comb begin
+      selected = '0;
       for (int b = 0; b < BANK_PAIRS; b++) begin
-        fill_data[f] = fill_data[f] | ({LANE_BITS{fill_bank[f][b]}} & bank_read_data[b]);
+        selected = selected | ({LANE_BITS{fill_bank[f][b]}} & bank_read_data[b]);
       end
     end
+
+    assign fill_data[f] = selected;
   end
 
   // Slot registers

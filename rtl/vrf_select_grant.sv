@@ -247,7 +247,9 @@ module vrf_select_grant
 
     // fill items: a conflict fill, or the first two reads of a grant
     assign fill_if_conflict[h] = pick_self_conflict[h];
-    assign first_if_proceed[h] = reuse_fill_enable & (|pick_first[h]);
+    // A self-conflicting pick's first item is its conflict fill, which is
+    // made even with reuse fills off, or the pick could never be granted.
+    assign first_if_proceed[h] = (reuse_fill_enable | pick_self_conflict[h]) & (|pick_first[h]);
     assign second_if_proceed[h] = reuse_fill_enable & ~pick_self_conflict[h] & (|pick_second[h]);
 
     logic [TAG_BITS-1:0] first_tag_mux;

@@ -70,28 +70,24 @@ module vrf_slice_grant
   end
 
   // Operand select decode
-  always_comb begin
-    for (int o = 0; o < OPERANDS; o++) begin
-      wants_slot[o] = operand_valid_q[o] & operand_select_q[o][SLOT_BITS];
-      wants_bank[o] = operand_valid_q[o] & ~operand_select_q[o][SLOT_BITS];
-      for (int b = 0; b < BANK_PAIRS; b++) begin
-        select_bank_next[o][b] = wants_bank[o] & (operand_select_q[o][1:0] == 2'(b));
-      end
-      for (int i = 0; i < OCACHE_ENTRIES; i++) begin
-        select_slot_next[o][i] = wants_slot[o] & (operand_select_q[o][SLOT_BITS-1:0] == SLOT_BITS'(i));
-      end
+  for (genvar o = 0; o < OPERANDS; o++) begin : g_decode
+    assign wants_slot[o] = operand_valid_q[o] & operand_select_q[o][SLOT_BITS];
+    assign wants_bank[o] = operand_valid_q[o] & ~operand_select_q[o][SLOT_BITS];
+    for (genvar b = 0; b < BANK_PAIRS; b++) begin : g_bank
+      assign select_bank_next[o][b] = wants_bank[o] & (operand_select_q[o][1:0] == 2'(b));
+    end
+    for (genvar i = 0; i < OCACHE_ENTRIES; i++) begin : g_slot
+      assign select_slot_next[o][i] = wants_slot[o] & (operand_select_q[o][SLOT_BITS-1:0] == SLOT_BITS'(i));
     end
   end
 
   // Fill decode
-  always_comb begin
-    for (int f = 0; f < 2; f++) begin
-      for (int i = 0; i < OCACHE_ENTRIES; i++) begin
-        fill_slot_match[f][i] = fill_valid_q[f] & (fill_slot_q[f] == SLOT_BITS'(i));
-      end
-      for (int b = 0; b < BANK_PAIRS; b++) begin
-        fill_bank_next[f][b] = fill_bank_q[f] == 2'(b);
-      end
+  for (genvar f = 0; f < 2; f++) begin : g_fill
+    for (genvar i = 0; i < OCACHE_ENTRIES; i++) begin : g_slot
+      assign fill_slot_match[f][i] = fill_valid_q[f] & (fill_slot_q[f] == SLOT_BITS'(i));
+    end
+    for (genvar b = 0; b < BANK_PAIRS; b++) begin : g_bank
+      assign fill_bank_next[f][b] = fill_bank_q[f] == 2'(b);
     end
   end
 

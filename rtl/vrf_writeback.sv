@@ -31,13 +31,11 @@ module vrf_writeback
   logic                                        same_bank;
 
   // Bank pair decode
-  always_comb begin
-    for (int w = 0; w < WRITEBACK_PORTS; w++) begin
-      logic [1:0] bank;
-      bank = writeback_preg[w*PREG_BITS +: 2] + writeback_egroup[w*EGROUP_BITS +: 2];
-      for (int b = 0; b < BANK_PAIRS; b++) begin
-        bank_next[w][b] = writeback_valid[w] & (bank == 2'(b));
-      end
+  for (genvar w = 0; w < WRITEBACK_PORTS; w++) begin : g_decode
+    logic [1:0] bank;
+    assign bank = writeback_preg[w*PREG_BITS +: 2] + writeback_egroup[w*EGROUP_BITS +: 2];
+    for (genvar b = 0; b < BANK_PAIRS; b++) begin : g_bank
+      assign bank_next[w][b] = writeback_valid[w] & (bank == 2'(b));
     end
   end
 

@@ -19,6 +19,11 @@ sdc = ["constraints/vrf_slice_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The slice is tested where it stands, in the top's bench.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
 # Port budgets of the slice. The grant bundle and the distributed core reset
 # come from the top's registers over up to 350 um of buffered wire, so the top
 # keeps 706 ps of the cycle and the slice 470 ps.

@@ -12,11 +12,13 @@ module skive_vrf_tb;
   localparam real        RING_PERIOD_NS = 10.0;
   // ring edges stay off the core edges for the default core period
   localparam real        RING_PHASE_NS = 2.345;
-  localparam int         FORWARD_DELAY = 4;
+  localparam int         FORWARD_DELAY = 3;
   localparam int         CORE_RESET_CYCLES = 16;
   localparam int         RING_RESET_CYCLES = 8;
   localparam logic [2:0] CONFIG_DEFAULT = 3'b011;
   localparam logic [2:0] CONFIG_SINGLE_ISSUE = 3'b001;
+  localparam logic [2:0] CONFIG_NO_REUSE = 3'b010;
+  localparam logic [2:0] CONFIG_STATUS_CLEAR = 3'b111;
   localparam longint     WATCHDOG_CYCLES = 60000;
 
   typedef enum int {STREAM_NONE, STREAM_WORKLOAD, STREAM_ALTERNATING, STREAM_RANDOM} stream_t;
@@ -251,7 +253,6 @@ module skive_vrf_tb;
   int      duplicate_percent;
   int      no_dest_percent;
   int      background_percent;
-  logic    avoid_self_conflict;
   logic    random_ports;
   logic    junk_inputs;
   logic    compare_core_enable;
@@ -327,6 +328,60 @@ module skive_vrf_tb;
   int           waiting_source_count;
   int           early_wakeup_count;
   int           stalled_wakeup_count;
+
+  // Input activity of the power run
+  localparam int INPUT_BITS = 1954;
+
+  logic                  track_inputs;
+  logic [INPUT_BITS-1:0] input_last;
+  logic [INPUT_BITS-1:0] input_rose;
+  logic [INPUT_BITS-1:0] input_fell;
+
+  function automatic logic [INPUT_BITS-1:0] input_vector();
+    return {core_rst_n, ring_rst_n, scan_en, scan_in, dispatch_valid, dispatch_src_valid, dispatch_src_preg,
+            dispatch_src_ready, dispatch_egroup, dispatch_payload, wakeup_valid, wakeup_preg, wakeup_egroup,
+            writeback_valid, writeback_preg, writeback_egroup, writeback_data, refill_in_valid, refill_in_data,
+            refill_in_ecc, ring_in_data, ring_in_shift, ring_in_update, ring_in_capture};
+  endfunction
+
+  always @(posedge core_clk or posedge ring_clk) begin
+    if (track_inputs) begin
+      input_rose |= input_vector() & ~input_last;
+      input_fell |= ~input_vector() & input_last;
+      input_last = input_vector();
+    end
+  end
+
+  task automatic report_activity();
+    string names [$];
+    int    widths [$];
+    int    lsb;
+    int    quiet;
+
+    names = '{"core_rst_n", "ring_rst_n", "scan_en", "scan_in", "dispatch_valid", "dispatch_src_valid",
+              "dispatch_src_preg", "dispatch_src_ready", "dispatch_egroup", "dispatch_payload", "wakeup_valid",
+              "wakeup_preg", "wakeup_egroup", "writeback_valid", "writeback_preg", "writeback_egroup",
+              "writeback_data", "refill_in_valid", "refill_in_data", "refill_in_ecc", "ring_in_data",
+              "ring_in_shift", "ring_in_update", "ring_in_capture"};
+    widths = '{1, 1, 1, 6, 2, 6, 36, 6, 6, 184, 2, 12, 6, 8, 48, 24, 1024, 1, 512, 64, 1, 1, 1, 1};
+    lsb = INPUT_BITS;
+    for (int i = 0; i < names.size(); i++) begin
+      lsb -= widths[i];
+      quiet = 0;
+      for (int b = lsb; b < lsb + widths[i]; b++) begin
+        if (!(input_rose[b] && input_fell[b])) begin
+          quiet++;
+        end
+      end
+      if (quiet > 0) begin
+        fail($sformatf("input %s: %0d of %0d bits did not both rise and fall", names[i], quiet, widths[i]));
+      end
+    end
+    if (lsb != 0) begin
+      fail("input activity: port widths do not add up");
+    end
+    $display("input activity: %0d of %0d bits rose and fell", $countones(input_rose & input_fell), INPUT_BITS);
+  endtask
 
   // Failure reports
   task automatic fail(input string reason);
@@ -588,9 +643,7 @@ module skive_vrf_tb;
     int         order [8];
     int         swap;
     int         position;
-    int         candidate;
     logic [2:0] slots;
-    logic       clash;
     int         id;
 
     count = random_below(100);
@@ -616,24 +669,6 @@ module skive_vrf_tb;
         continue;
       end
       preg[k] = live_list[random_below(live_list.size())];
-      if (avoid_self_conflict) begin
-        for (int attempt = 0; attempt < 16; attempt++) begin
-          candidate = live_list[random_below(live_list.size())];
-          clash = 1'b0;
-          for (int j = 0; j < k; j++) begin
-            if (slots[j] && preg[j] != candidate && ((preg[j] - candidate) & 3) == 0) begin
-              clash = 1'b1;
-            end
-          end
-          preg[k] = candidate;
-          if (!clash) begin
-            break;
-          end
-          if (attempt == 15) begin
-            preg[k] = preg[position];
-          end
-        end
-      end
     end
 
     dest = -1;
@@ -765,7 +800,7 @@ module skive_vrf_tb;
     end
   endtask
 
-  // The core sees a ring update a few edges after it, here FORWARD_DELAY edges
+  // The model takes an update at the third or fourth core edge after the ring edge, depending on the phase.
   task automatic forward_config();
     config_seen = 1'b0;
     toggle_history = {toggle_history[6:0], config_toggle};
@@ -1486,10 +1521,10 @@ module skive_vrf_tb;
     end else begin
       $display("core reset acting at edge %0d after a ring update: update kept", offset);
     end
-    if (offset <= 3 && dual) begin
+    if (offset <= 2 && dual) begin
       fail($sformatf("core reset acting at edge %0d after a ring update lost the update", offset));
     end
-    if (offset >= 8 && !dual) begin
+    if (offset >= 5 && !dual) begin
       fail($sformatf("core reset acting at edge %0d after a ring update kept the update", offset));
     end
     stop_on_errors();
@@ -1531,19 +1566,188 @@ module skive_vrf_tb;
     end
   endtask
 
-  // Two writebacks of one cycle on one bank pair, in one slice or in every slice (slice < 0)
-  task automatic collide(input int slice);
+  // The core applies an update at the third or fourth core edge after the ring edge at which the update acts.
+  // Pairs of source-less micro-ops flood both halves, so the first grant cycle with the new dual_issue_enable
+  // shows the edge on the DUT's lanes. The queue is not empty here, so the model is not compared.
+  task automatic update_timing(input logic [2:0] config_bits);
+    logic   dual;
+    real    acting_ns;
+    longint first_edge;
+    longint applied_edge;
+    int     saved_offer;
+    int     saved_hold;
+
+    saved_offer = offer_percent;
+    saved_hold = hold_percent;
+    offer_percent = 100;
+    hold_percent = 100;
+    dual = config_bits[1];
+    ring_write({4'b0000, config_bits}, 1'b0);
+    compare_core_enable = 1'b0;
+    for (int i = 0; i < 60; i++) begin
+      send(0, create_uop(3'b000, 0, 0, 0, 0, 1'b0, 0));
+      send(1, create_uop(3'b000, 0, 0, 0, 0, 1'b0, 0));
+    end
+    run(12);
+
+    ring_busy = 1'b1;
+    ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+    acting_ns = $realtime + 1.5 * RING_PERIOD_NS;
+    ring_idle(1);
+    ring_busy = 1'b0;
+    first_edge = first_core_edge_after(acting_ns);
+
+    applied_edge = -1;
+    while (applied_edge < 0 && core_cycle < first_edge + 20) begin
+      cycle();
+      if ((lane_valid == 2'b11) == dual) begin
+        applied_edge = core_cycle - 4;
+      end
+    end
+    wait_idle();
+    compare_core_enable = 1'b1;
+    offer_percent = saved_offer;
+    hold_percent = saved_hold;
+
+    if (applied_edge < 0) begin
+      fail($sformatf("update to %03b not applied within 20 core edges", config_bits));
+    end else begin
+      $display("update to %03b applied at core edge %0d after the ring edge", config_bits, applied_edge - first_edge + 1);
+      if (applied_edge - first_edge + 1 < 3 || applied_edge - first_edge + 1 > 4) begin
+        fail($sformatf("update to %03b applied at core edge %0d after the ring edge, not the third or fourth",
+                       config_bits, applied_edge - first_edge + 1));
+      end
+    end
+    stop_on_errors();
+  endtask
+
+  // Conflict fills and hits go on while reuse fills are off, and only granted reads stop filling.
+  // Tags 20, 24, 28, 33, 37 and 41 in element groups 2 and 5 all fall in bank pair 2.
+  task automatic reuse_fill_cases();
+    int     first;
+    int     second;
+    longint start;
+    int     saved_background;
+    int     saved_offer;
+    int     saved_hold;
+
+    saved_background = background_percent;
+    saved_offer = offer_percent;
+    saved_hold = hold_percent;
+    background_percent = 0;
+    offer_percent = 100;
+    hold_percent = 100;
+    configure(CONFIG_NO_REUSE);
+    refresh(tag_of(20, 2));
+    refresh(tag_of(24, 2));
+    refresh(tag_of(28, 2));
+    run(4);
+
+    // a self-conflicting micro-op still gets its conflict fill
+    first = create_uop(3'b011, 20, 24, 0, 2, 1'b0, 0);
+    send(0, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("self conflict with reuse fills off", first, start + 6);
+
+    // the conflict fill of 20 hits, and the granted read of 24 left no slot
+    first = create_uop(3'b011, 20, 24, 0, 2, 1'b0, 0);
+    send(0, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("hit on a conflict fill", first, start + 5);
+    first = create_uop(3'b011, 24, 28, 0, 2, 1'b0, 0);
+    send(1, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("no reuse fill of a granted read", first, start + 6);
+
+    // three sources, two conflict fills
+    refresh(tag_of(20, 2));
+    refresh(tag_of(24, 2));
+    refresh(tag_of(28, 2));
+    run(4);
+    first = create_uop(3'b111, 20, 24, 28, 2, 1'b0, 0);
+    send(0, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("two conflict fills with reuse fills off", first, start + 7);
+
+    // A cancelled younger pick is selected again in the next cycle. Without the older pick's reuse fill it
+    // then conflicts with itself.
+    refresh(tag_of(33, 5));
+    refresh(tag_of(37, 5));
+    run(4);
+    first = create_uop(3'b001, 33, 0, 0, 5, 1'b0, 0);
+    second = create_uop(3'b011, 33, 37, 0, 5, 1'b0, 0);
+    send(0, first);
+    send(1, second);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("older pick, reuse fills off", first, start + 5);
+    expect_lane("cancelled younger pick, reuse fills off", second, start + 7);
+
+    configure(CONFIG_DEFAULT);
+    refresh(tag_of(33, 5));
+    refresh(tag_of(37, 5));
+    run(4);
+    first = create_uop(3'b001, 33, 0, 0, 5, 1'b0, 0);
+    second = create_uop(3'b011, 33, 37, 0, 5, 1'b0, 0);
+    send(0, first);
+    send(1, second);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("older pick, reuse fills on", first, start + 5);
+    expect_lane("cancelled younger pick, reuse fills on", second, start + 6);
+
+    // slots filled while reuse fills were on still hit after they are turned off
+    configure(CONFIG_NO_REUSE);
+    first = create_uop(3'b011, 37, 33, 0, 5, 1'b0, 0);
+    send(0, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("hits on earlier reuse fills", first, start + 5);
+
+    // A wakeup still invalidates a slot while reuse fills are off. A stale hit on 33 would skip the conflict fill.
+    refresh(tag_of(33, 5));
+    refresh(tag_of(41, 5));
+    run(4);
+    first = create_uop(3'b011, 33, 41, 0, 5, 1'b0, 0);
+    send(0, first);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("slot invalidated with reuse fills off", first, start + 6);
+
+    configure(CONFIG_DEFAULT);
+    background_percent = saved_background;
+    offer_percent = saved_offer;
+    hold_percent = saved_hold;
+  endtask
+
+  // Two writebacks of one cycle on one bank pair, in one slice or in every slice (slice < 0), on a given or a
+  // random (pair < 0) bank pair
+  task automatic collide(input int slice, input int pair);
+    int preg;
+    int egroup;
     int first;
     int second;
     int other;
+    int reader;
 
-    first = tag_of(8 + random_below(40), random_below(8));
+    preg = 8 + random_below(40);
+    egroup = random_below(8);
+    if (pair >= 0) begin
+      egroup = ((pair - preg) & 3) + 4 * random_below(2);
+    end
+    first = tag_of(preg, egroup);
     second = first + 32;
-    other = tag_of(first >> 3, ((first & 7) + 1) % 8);
+    other = tag_of(preg, (egroup + 1) % 8);
     check_wakeup_pairs = slice >= 0;
     check_writeback_tags = slice < 0;
     renew_tag(first);
-    renew_tag(second);
+    if (slice < 0) begin
+      renew_tag(second);
+    end
     renew_tag(other);
     wake(0, first, 1'b1);
     wake(1, (slice < 0) ? second : other, 1'b1);
@@ -1554,6 +1758,14 @@ module skive_vrf_tb;
     run(2);
     check_wakeup_pairs = 1'b1;
     check_writeback_tags = 1'b1;
+
+    // The colliding slice wrote the first tag and kept the old value of the second. The lanes announced
+    // the second tag on no port, so it is still ready with its old value.
+    if (slice >= 0) begin
+      reader = create_uop(3'b011, preg, preg + 4, 0, egroup, 1'b0, 0);
+      send(0, reader);
+      wait_idle();
+    end
 
     // the slices that dropped a write hold an old value there
     refresh(first);
@@ -1575,6 +1787,8 @@ module skive_vrf_tb;
     latency_min = 1;
     latency_max = 1;
     random_ports = 1'b0;
+    input_last = input_vector();
+    track_inputs = !alternating;
     power_up();
     initialize_registers();
     start_stream(alternating ? STREAM_ALTERNATING : STREAM_WORKLOAD);
@@ -1624,6 +1838,22 @@ module skive_vrf_tb;
       run(2);
       scan_en = 1'b0;
       run(2);
+
+      // both resets once more, so that every input has risen and fallen, then the idle outputs are compared
+      ring_busy = 1'b1;
+      @(negedge ring_clk);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_busy = 1'b0;
+      core_rst_n = 1'b1;
+      run(20);
+      compare_core_enable = 1'b1;
+      compare_ring_enable = 1'b1;
+      run(40);
+      track_inputs = 1'b0;
+      report_activity();
       $display("FIGURE cycles %0d", core_cycle);
     end
   endtask
@@ -1776,13 +2006,19 @@ module skive_vrf_tb;
     ring_busy = 1'b0;
     expect_ring("shift wins over update", 1'b1, {4'b0000, CONFIG_DEFAULT});
 
-    // operand cache off, then on again with slots left from before
+    // the edge at which the core applies an update
+    for (int i = 0; i < 3; i++) begin
+      update_timing(CONFIG_SINGLE_ISSUE);
+      update_timing(CONFIG_DEFAULT);
+    end
+
+    // reuse fills off, then on again with the slots left from before
     start_stream(STREAM_RANDOM);
     run(300);
     stop_stream();
-    avoid_self_conflict = 1'b1;
-    configure(3'b010);
-    expect_ring("cache off", 1'b1, 7'b0000010);
+    reuse_fill_cases();
+    configure(CONFIG_NO_REUSE);
+    expect_ring("reuse fills off", 1'b1, {4'b0000, CONFIG_NO_REUSE});
     start_stream(STREAM_RANDOM);
     run(800);
     stop_stream();
@@ -1790,7 +2026,6 @@ module skive_vrf_tb;
     start_stream(STREAM_RANDOM);
     run(400);
     stop_stream();
-    avoid_self_conflict = 1'b0;
     configure(CONFIG_SINGLE_ISSUE);
     start_stream(STREAM_RANDOM);
     run(600);
@@ -1801,33 +2036,45 @@ module skive_vrf_tb;
     stop_stream();
 
     // sticky collision bits and status_clear
-    collide(-1);
+    collide(-1, -1);
     run(60);
     expect_ring("collision in every slice", 1'b1, {4'b1111, CONFIG_DEFAULT});
-    configure(3'b111);
+    configure(CONFIG_STATUS_CLEAR);
     run(60);
-    expect_ring("status_clear", 1'b1, {4'b0000, 3'b111});
-    collide(-1);
+    expect_ring("status_clear", 1'b1, {4'b0000, CONFIG_STATUS_CLEAR});
+    collide(-1, -1);
     run(60);
-    expect_ring("collision held at 0", 1'b1, {4'b0000, 3'b111});
+    expect_ring("collision held at 0", 1'b1, {4'b0000, CONFIG_STATUS_CLEAR});
     configure(CONFIG_DEFAULT);
     for (int s = 0; s < SLICES; s++) begin
-      collide(s);
+      collide(s, -1);
       run(60);
       expect_ring($sformatf("collision in slice %0d", s), 1'b1, {4'(1 << s), CONFIG_DEFAULT});
-      configure(3'b111);
+      configure(CONFIG_STATUS_CLEAR);
       configure(CONFIG_DEFAULT);
     end
 
+    // the colliding rows read back, for every slice and bank pair
+    for (int s = 0; s < SLICES; s++) begin
+      for (int pair = 0; pair < BANK_PAIRS; pair++) begin
+        collide(s, pair);
+      end
+    end
+    configure(CONFIG_STATUS_CLEAR);
+    configure(CONFIG_DEFAULT);
+
     // capture at edge 4 after a ring reset is ignored, at edge 5 taken
-    collide(2);
+    collide(2, -1);
     run(60);
     ring_reset(RING_RESET_CYCLES, 2);
     expect_ring("capture at edge 4", 1'b0, {4'b0000, CONFIG_DEFAULT});
     ring_reset(RING_RESET_CYCLES + 3, 3);
     expect_ring("capture at edge 5", 1'b0, {4'b0100, CONFIG_DEFAULT});
 
-    // a core reset clears the collision bits
+    // a core reset clears the collision bits of every slice
+    collide(-1, -1);
+    run(60);
+    expect_ring("collision in every slice before the core reset", 1'b1, {4'b1111, CONFIG_DEFAULT});
     core_reset(CORE_RESET_CYCLES, 1'b0);
     run(60);
     expect_ring("collision cleared by core reset", 1'b1, {4'b0000, CONFIG_DEFAULT});
@@ -1835,6 +2082,83 @@ module skive_vrf_tb;
     start_stream(STREAM_RANDOM);
     run(300);
     stop_stream();
+  endtask
+
+  // Registers of element group 6 in bank pair `pair`, a different row on each call
+  int sweep_row;
+
+  function automatic int sweep_register(input int pair);
+    sweep_row = (sweep_row + 1) % 16;
+    return ((pair - 6) & 3) + 4 * sweep_row;
+  endfunction
+
+  // Probe each tag with a second source in its bank pair: the probe conflicts with itself only if the tag missed.
+  task automatic probe_tags(input int registers [$], input int partners [$]);
+    int probe;
+
+    for (int i = 0; i < registers.size(); i++) begin
+      probe = create_uop(3'b011, registers[i], partners[i], 0, 6, 1'b0, 0);
+      send(i % 2, probe);
+      wait_idle();
+    end
+  endtask
+
+  // Conflict fills and reuse fills of three-source micro-ops for each pattern of bank pairs, with no source or one
+  // source cached beforehand, then of two picks in one cycle. The model decides every hit of the probes.
+  task automatic fill_sweep();
+    int patterns [5][3];
+    int registers [$];
+    int partners [$];
+    int uop;
+    int other;
+    int older_half;
+
+    patterns = '{'{0, 0, 0}, '{0, 0, 1}, '{0, 1, 0}, '{1, 0, 0}, '{0, 1, 2}};
+    for (int reuse = 1; reuse >= 0; reuse--) begin
+      configure(reuse ? CONFIG_DEFAULT : CONFIG_NO_REUSE);
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        for (int cached = -1; cached < 3; cached++) begin
+          registers.delete();
+          partners.delete();
+          for (int k = 0; k < 3; k++) begin
+            registers.push_back(sweep_register(patterns[pattern][k] + pattern + cached));
+            partners.push_back(sweep_register(patterns[pattern][k] + pattern + cached));
+            refresh(tag_of(registers[k], 6));
+            refresh(tag_of(partners[k], 6));
+          end
+          run(4);
+          if (cached >= 0) begin
+            uop = create_uop(3'b011, registers[cached], partners[cached], 0, 6, 1'b0, 0);
+            send(0, uop);
+            wait_idle();
+          end
+          uop = create_uop(3'b111, registers[0], registers[1], registers[2], 6, 1'b0, 0);
+          send(pattern % 2, uop);
+          wait_idle();
+          probe_tags(registers, partners);
+        end
+      end
+
+      // older conflict fill beside a younger grant, then the reverse
+      for (older_half = 0; older_half < 2; older_half++) begin
+        registers.delete();
+        partners.delete();
+        for (int k = 0; k < 5; k++) begin
+          registers.push_back(sweep_register((k < 2) ? 0 : k - 1));
+          partners.push_back(sweep_register((k < 2) ? 0 : k - 1));
+          refresh(tag_of(registers[k], 6));
+          refresh(tag_of(partners[k], 6));
+        end
+        run(4);
+        uop = create_uop(3'b111, registers[0], registers[1], registers[2], 6, 1'b0, 0);
+        other = create_uop(3'b011, registers[3], registers[4], 0, 6, 1'b0, 0);
+        send(older_half, older_half == 0 ? uop : other);
+        send(1 - older_half, older_half == 0 ? other : uop);
+        wait_idle();
+        probe_tags(registers, partners);
+      end
+    end
+    configure(CONFIG_DEFAULT);
   endtask
 
   task automatic test_directed();
@@ -2003,10 +2327,210 @@ module skive_vrf_tb;
     wake(0, tag_of(3, 4), 1'b1);
     wait_idle();
 
+    fill_sweep();
+
     // Random traffic closes the run
     background_percent = 30;
     start_stream(STREAM_RANDOM);
     run(600);
+    stop_stream();
+  endtask
+
+  // Counterexamples of the protocol models (doc/models.rst), named by their model/Makefile variants. The models'
+  // tags 0, 1 and 2 are x, y and z below: x and y share bank pair 3 in different rows, and z is in bank pair 0.
+  task automatic test_protocol();
+    int     x;
+    int     y;
+    int     z;
+    int     w;
+    int     port;
+    int     older;
+    int     younger;
+    int     later [2];
+    longint start;
+
+    set_random_traffic();
+    offer_percent = 100;
+    hold_percent = 100;
+    background_percent = 0;
+    power_up();
+    initialize_registers();
+    check_scoreboard = 1'b1;
+    x = tag_of(12, 3);
+    y = tag_of(16, 3);
+    z = tag_of(13, 3);
+    w = tag_of(14, 3);
+
+    // select_loop_dropready: the cancelled younger pick is granted in the next cycle
+    for (int reuse = 1; reuse >= 0; reuse--) begin
+      configure(reuse ? CONFIG_DEFAULT : CONFIG_NO_REUSE);
+      refresh(x);
+      run(4);
+      older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      younger = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      send(0, older);
+      send(1, younger);
+      start = core_cycle;
+      wait_idle();
+      expect_lane("same row, older", older, start + 5);
+      expect_lane("same row, cancelled younger", younger, start + 6);
+    end
+    configure(CONFIG_DEFAULT);
+
+    // select_loop_streak: the younger pick loses to the older one's conflict fill and then to its grant
+    refresh(x);
+    refresh(y);
+    run(4);
+    older = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+    younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+    send(0, older);
+    send(1, younger);
+    start = core_cycle;
+    cycle();
+    for (int h = 0; h < 2; h++) begin
+      later[h] = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      send(h, later[h]);
+    end
+    wait_idle();
+    expect_lane("conflict fill, then grant", older, start + 6);
+    expect_lane("younger pick cancelled twice", younger, start + 7);
+    expect_lane("hit beside the younger pick", later[0], start + 7);
+    expect_lane("hit behind the younger pick", later[1], start + 8);
+
+    // select_loop_disabled: with the cache off the younger pick stayed cancelled behind a self-conflicting one
+    // that never got its fill. With reuse fills off the self conflict now waits one cycle for its conflict fill,
+    // and with them on it hits the earlier reuse fill of x.
+    for (int reuse = 1; reuse >= 0; reuse--) begin
+      configure(reuse ? CONFIG_DEFAULT : CONFIG_NO_REUSE);
+      refresh(x);
+      refresh(y);
+      refresh(z);
+      run(4);
+      older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      younger = create_uop(3'b001, 13, 0, 0, 3, 1'b0, 0);
+      send(0, older);
+      send(1, younger);
+      start = core_cycle;
+      cycle();
+      later[0] = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+      later[1] = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      send(0, later[0]);
+      send(1, later[1]);
+      wait_idle();
+      expect_lane("first pick on bank pair 3", older, start + 5);
+      expect_lane("first pick on bank pair 0", younger, start + 5);
+      expect_lane("self conflict beside a cancelled pick", later[0], start + 7 - reuse);
+      expect_lane("pick behind the self conflict", later[1], start + 7 - reuse);
+    end
+    configure(CONFIG_DEFAULT);
+
+    // ocache_noinvalidate: a wakeup while reuse fills are off must still invalidate the slot, or the reader
+    // below hits the old x and skips its conflict fill
+    refresh(x);
+    refresh(y);
+    run(4);
+    older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+    send(0, older);
+    wait_idle();
+    configure(CONFIG_NO_REUSE);
+    refresh(x);
+    run(4);
+    configure(CONFIG_DEFAULT);
+    younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+    send(1, younger);
+    start = core_cycle;
+    wait_idle();
+    expect_lane("reader after a wakeup with reuse fills off", younger, start + 6);
+
+    // ocache_early_nokill, legal edge: the wakeup of the new x comes in the cycle after the grant of its last
+    // old reader, whose reuse fill is then in the tag array. A reader dispatched with that wakeup must miss.
+    refresh(x);
+    refresh(y);
+    run(4);
+    older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+    send(0, older);
+    start = core_cycle;
+    run(2);
+    renew_tag(x);
+    younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+    send(1, younger);
+    wake(0, x, 1'b1);
+    wait_idle();
+    expect_lane("last old reader", older, start + 5);
+    expect_lane("reader dispatched with the wakeup", younger, start + 8);
+
+    // ocache_early_nokill as found: the reuse fill of the last old reader meets the wakeup of the new x. The
+    // lanes break their rule here on purpose.
+    refresh(x);
+    refresh(y);
+    refresh(z);
+    run(4);
+    older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+    send(0, older);
+    start = core_cycle;
+    cycle();
+    check_rewrite = 1'b0;
+    renew_tag(x);
+    renew_tag(z);
+    younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+    send(1, younger);
+    wake(0, x, 1'b1);
+    wake(1, z, 1'b1);
+    wait_idle();
+    check_rewrite = 1'b1;
+    expect_lane("last old reader", older, start + 5);
+    expect_lane("reader of the new x", younger, start + 7);
+
+    // The same on each wakeup port, with the reader dispatched a few cycles later. It finds x through the
+    // tag array and not through its own wakeup.
+    for (port = 0; port < 2; port++) begin
+      refresh(x);
+      refresh(y);
+      run(4);
+      older = create_uop(3'b001, 12, 0, 0, 3, 1'b0, 0);
+      send(0, older);
+      start = core_cycle;
+      cycle();
+      check_rewrite = 1'b0;
+      renew_tag(x);
+      wake(port, x, 1'b1);
+      run(3);
+      younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+      send(1, younger);
+      wait_idle();
+      check_rewrite = 1'b1;
+      expect_lane("last old reader", older, start + 5);
+      expect_lane("later reader of the new x", younger, start + 10);
+    end
+
+    // And with the reader of the new x already queued, as in the model's trace. The last old reader waits for
+    // w (bank pair 1) so that it is granted in the cycle of the wakeup of x, and x is its first or second fill.
+    for (int variant = 0; variant < 4; variant++) begin
+      port = variant % 2;
+      refresh(x);
+      refresh(y);
+      run(4);
+      renew_tag(w);
+      older = (variant < 2) ? create_uop(3'b011, 12, 14, 0, 3, 1'b0, 0) : create_uop(3'b011, 14, 12, 0, 3, 1'b0, 0);
+      send(0, older);
+      run(2);
+      check_rewrite = 1'b0;
+      renew_tag(x);
+      younger = create_uop(3'b011, 12, 16, 0, 3, 1'b0, 0);
+      send(1, younger);
+      run(3);
+      wake(1 - port, w, 1'b1);
+      cycle();
+      wake(port, x, 1'b1);
+      start = core_cycle;
+      wait_idle();
+      check_rewrite = 1'b1;
+      expect_lane("last old reader, granted in the wakeup cycle", older, start + 4);
+      expect_lane("queued reader of the new x", younger, start + 6);
+    end
+
+    start_stream(STREAM_RANDOM);
+    run(300);
     stop_stream();
   endtask
 
@@ -2057,7 +2581,6 @@ module skive_vrf_tb;
     duplicate_percent = 0;
     no_dest_percent = 0;
     background_percent = 0;
-    avoid_self_conflict = 1'b0;
     random_ports = 1'b0;
     junk_inputs = 1'b0;
     compare_core_enable = 1'b1;
@@ -2070,9 +2593,14 @@ module skive_vrf_tb;
     suppress_forward = 1'b0;
     force_config_seen = 1'b0;
     bench_running = 1'b0;
+    track_inputs = 1'b0;
+    input_rose = '0;
+    input_fell = '0;
+    input_last = '0;
     count_lanes = 1'b0;
     lane_count = 0;
     next_uop = 0;
+    sweep_row = 0;
     outstanding = 0;
     last_lane_cycle = 0;
     ring_busy = 1'b0;
@@ -2133,6 +2661,7 @@ module skive_vrf_tb;
       "resets":      test_resets();
       "ring":        test_ring();
       "directed":    test_directed();
+      "protocol":    test_protocol();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
