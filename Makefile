@@ -1,56 +1,86 @@
 # Skive-VRF build, checks and hand-off views
 
 SHELL := /bin/bash
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 8
 OUT := build/signoff
+SLICE_RESULTS := build/flow/vrf_slice/results/asap7/vrf_slice/base
+TOP_RESULTS := build/flow/skive_vrf/results/asap7/skive_vrf/base
+SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
+TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
-.PHONY: check lock bench mutants coverage early floorplan-check \
-	model slice top views signoff clean
+.PHONY: check lock bench early floorplan-check floorplan-check-fault model \
+	slice top xcheck scanshift signoff clean
 
-# CI: source checks, the slice placed, early sign-off at both levels
-check: lock bench slice-place early floorplan-check
+# Landing checks: sources, bench, coverage and mutants at both levels, the
+# slice placed, its floorplan and scan targets, early sign-off at both levels
+check: lock bench floorplan-check floorplan-check-fault early
 
 lock:
 	signoff lock
 
 bench:
-	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(OUT)/vrf_slice.bench
-	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(OUT)/skive_vrf.bench
-
-mutants:
-	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --only mutants --out $(OUT)/skive_vrf.mutants
-
-coverage:
-	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --only coverage --out $(OUT)/skive_vrf.coverage
+	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(OUT)/skive_vrf.function
+	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(OUT)/vrf_slice.function
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
 # Flow
-slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image \
-top-synth top-floorplan top-place top-report top-image:
+slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-route slice-final \
+slice-report slice-image top-synth top-floorplan top-place top-cts top-route top-final \
+top-report top-image:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 slice: slice-place
 top: top-place
 
-early: slice-place
-	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS) --early build/flow/vrf_slice/results/asap7/vrf_slice/base/3_place.odb
-	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --early build/flow/skive_vrf/results/asap7/skive_vrf/base/1_synth.v
+$(SLICE_PLACED):
+	$(MAKE) -C flow slice-place NUM_CORES=$(NUM_CORES)
 
-SLICE_PLACED := build/flow/vrf_slice/results/asap7/vrf_slice/base/3_place.odb
+$(TOP_RESULTS)/1_2_yosys.v: $(SLICE_PLACED)
+	$(MAKE) -C flow top-synth NUM_CORES=$(NUM_CORES)
 
-floorplan-check: slice-place
+early: $(SLICE_PLACED) $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED)
+	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Floorplan and scan targets of the placed slice; the top once it is placed
+floorplan-check: $(SLICE_PLACED)
 	CHECK_LEVEL=vrf_slice CHECK_ODB=$(SLICE_PLACED) CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+floorplan-check-top:
+	CHECK_LEVEL=skive_vrf CHECK_ODB=$(TOP_PLACED) CHECK_CONFIG=flow/skive_vrf/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
 # The check must fail on a slice with a turned macro and a cut scan link.
-floorplan-check-fault: slice-place
+floorplan-check-fault: $(SLICE_PLACED)
 	FAULT_ODB=build/floorplan_fault.odb openroad -exit -no_init -no_splash tests/faults/turn_macro.tcl
 	! CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_fault.odb CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Own checks: four-state power-up, scan shift through every chain
+xcheck:
+	$(MAKE) -C scripts/xcheck check
+	$(MAKE) -C scripts/xcheck fault
+
+scanshift:
+	$(MAKE) -C scripts/scanshift check LEVEL=vrf_slice
+	$(MAKE) -C scripts/scanshift fault LEVEL=vrf_slice
+	$(MAKE) -C scripts/scanshift check LEVEL=skive_vrf
+	$(MAKE) -C scripts/scanshift fault LEVEL=skive_vrf
+
+# Both levels to GDS and every sign-off check, slice first
+signoff: xcheck
+	$(MAKE) -C flow slice-final NUM_CORES=$(NUM_CORES)
+	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -C flow top-final NUM_CORES=$(NUM_CORES)
+	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) scanshift floorplan-check-top
 
 clean:
 	rm -rf build/flow build/signoff

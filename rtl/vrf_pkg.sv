@@ -2,7 +2,7 @@
 package vrf_pkg;
 
   // operand-cache slots; 4 to 16 are allowed
-  localparam int OCACHE_ENTRIES = 16;
+  localparam int OCACHE_ENTRIES = 14;
 
   localparam int SLOT_BITS = 4;
   localparam int PREG_BITS = 6;

@@ -55,6 +55,12 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "ring_in_*"
 input_pct = [0.0, 40.0]
 
