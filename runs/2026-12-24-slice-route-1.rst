@@ -50,3 +50,55 @@ Fixes that follow
 * Judge the next attempt at global route before starting detailed routing.
 
 Not run: detailed routing, extraction, sign-off timing of the routed slice.
+
+Run 2: 14 slots, macro clocks from the root
+-------------------------------------------
+
+With 14 slots (21,103 placed cells, 50.8%) the tree step first moved the
+macro clock pins three buffers down from the register tree. That was the
+wrong direction: a later macro clock makes hold at its inputs worse, and the
+repair stopped::
+
+   [INFO RSZ-0032] Inserted 4738 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The macro clock pins are now held off the tree and fed from the root through
+one ``BUFx12f`` after it (``flow/scripts/cts_setup.tcl``, ``post_cts.tcl``).
+Hold still needed buffers on 2,335 endpoints::
+
+   [INFO RSZ-0046] Found 2335 endpoints with hold violations.
+   0 |  ... | -96.925 | -22056.604 | g_bank[0].u_bank_pair.u_low.u_macro/wdata_in[7]
+   [INFO RSZ-0032] Inserted 3227 hold buffers.
+
+and global routing again ran its extra iterations without converging, so it
+was stopped. The macro write data pins still need about 97 ps more, and the
+rest of the endpoints are scan inputs (SI) fed straight from the previous
+flop, held to the 15 ps hold margin.
+
+Where the overflow is
+---------------------
+
+The congestion markers of the run-1 route, counted in 10 um rows (y) and
+20 um columns (x) of the slice, sit in the macro row (y 4 to 38 um) and in the
+grant strip under it, not in the crossbar above::
+
+   y 40   55  356  366  192   24    0
+   y 30  403  560  613  419  497  103
+   y 20  266  275  369  161  262   85
+   y 10   67  268  428  261  252   25
+   y  0   27  438  375  254  197    0
+
+Each 8 um pin channel carries about 300 macro pins, their steering logic and
+now their hold buffers, on M2 to M5 only.
+
+Next
+----
+
+* Widen the pin channels or carry the macros' data on M5 over the macro row,
+  which moves the slice outline and so the top's; the outline is not frozen
+  yet.
+* Fix the write data hold at its cause: the write data registers and the
+  macro clock are both on the register tree, so the macro needs its clock
+  ahead of them by more than one root buffer gives.
+* A lower hold margin on the scan inputs (the flat-timing allowance is 4 to
+  6 ps, not 15).

@@ -88,5 +88,3 @@ export SKIVE_SDC = $(SKIVE_HOME)/constraints/vrf_slice_func.sdc
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
-# Bank macro clocks three buffers down from the register tree
-export MACRO_CLOCK_STAGES = 3

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is setup at the SS
+corner with OCV and uncertainty, read on the database the row names; hold is
+given where a clock tree exists. Overflow is the global router's total. The
+records beside this page give the cause and the fix of each.
+
+========================== ========= ========== ================ ============ ========= ======== ====== ========================================
+run                        level     stage      WNS (ps)         TNS (ps)     hold      overflow DRC    cells (no taps)
+========================== ========= ========== ================ ============ ========= ======== ====== ========================================
+slice-place-1              slice     placed     +337.2           0            n/a       n/a      n/a    22,246 (16 slots, no scan)
+top-place-1                top       placed     -255.3           -61,554      n/a       n/a      n/a    30,763 (tag compare gated by enable)
+top-place-1                top       repaired   -3.1             -22.9        n/a       n/a      n/a    29,854 (16 slots, no scan)
+scan, 16 slots             slice     placed     +220.4           0            n/a       n/a      n/a    22,552
+scan, 16 slots             top       repaired   -5.8             -31.3        n/a       n/a      n/a    31,171
+slice-route-1 (16 slots)   slice     global     n/a              n/a          3,774 buf 24,136   n/a    stopped, not converging
+scan, 12 slots             slice     placed     not read         not read     n/a       n/a      n/a    18,817
+scan, 12 slots             top       repaired   -48.2            -6,802       n/a       n/a      n/a    30,043
+scan, 14 slots             slice     placed     +323.5           0            n/a       n/a      n/a    21,103
+scan, 14 slots             top       repaired   -18.4            -312.2       n/a       n/a      n/a    30,500
+slice-route-2 (14 slots)   slice     global     n/a              n/a          3,227 buf see note n/a    macro clocks from the root
+========================== ========= ========== ================ ============ ========= ======== ====== ========================================
+
+Area and utilization of the placed levels are in the records. No run has
+reached detailed routing yet, so no DRC count exists.
