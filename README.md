@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the bench with coverage and mutants at both
 levels, the slice flow through placement, the floorplan and scan check and its
-fault case, and early sign-off at both levels (about 40 minutes on 8 cores).
+fault case, and early sign-off at both levels (14.5 minutes on this machine from a clean clone).
 Other targets:
 
 | target | what it does |
