@@ -75,6 +75,39 @@ was stopped. The macro write data pins still need about 97 ps more, and the
 rest of the endpoints are scan inputs (SI) fed straight from the previous
 flop, held to the 15 ps hold margin.
 
+A hold report of that tree (the 122 um trial below, same scripts) showed why
+the macro inputs still failed: the one root buffer drove all sixteen macro
+clock pins across the slice, 418 fF with a 228 ps slew, so the macros were
+clocked 230 ps late instead of early::
+
+   418.3  227.9   32.9   61.5 ^ macro_clock_driver/Y (BUFx12f_ASAP7_75t_L)
+          512.4  228.5  290.0 ^ g_bank[0].u_bank_pair.u_low.u_macro/wclk (fakeregfile_128x64)
+
+The tree step now puts one ``BUFx12f`` beside each macro's clock pins, fed
+from the first level of the tree (``clkbuf_0_core_clk``).
+
+Run 3: one buffer per macro
+---------------------------
+
+With a buffer beside each macro, the hold repair after the tree started from
+-40.1 ps (TNS -5,105 ps, against -96.9 ps and -22,057 ps in run 2), and its
+worst endpoints are now the grant input registers, whose ports have a
+minimum input delay of 0::
+
+   [INFO RSZ-0046] Found 1960 endpoints with hold violations.
+   0 | ... | -40.149 | -5105.319 | u_grant.read_row[23]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 2780 hold buffers.
+
+Global routing again ran its extra iterations without converging.
+
+Trial with 12 um pin channels
+-----------------------------
+
+In a scratch checkout, the same slice with 12 um pin channels (122 um wide)
+and a 5 ps hold margin had 1,259 hold endpoints instead of 2,335, but still
+3,266 hold buffers (the late macro clock above), and global routing again
+did not converge. The trial is not committed.
+
 Where the overflow is
 ---------------------
 

@@ -20,6 +20,7 @@ scan, 12 slots             top       repaired   -48.2            -6,802       n/
 scan, 14 slots             slice     placed     +323.5           0            n/a       n/a      n/a    21,103
 scan, 14 slots             top       repaired   -18.4            -312.2       n/a       n/a      n/a    30,500
 slice-route-2 (14 slots)   slice     global     n/a              n/a          3,227 buf see note n/a    macro clocks from the root
+slice-route-3 (14 slots)   slice     global     n/a              n/a          2,780 buf see note n/a    a buffer beside each macro
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. No run has

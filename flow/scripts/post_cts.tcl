@@ -5,22 +5,37 @@
 set block [ord::get_db_block]
 set macro_clock [$block findNet macro_clock]
 if {$macro_clock != "NULL"} {
-  set root [[$block findBTerm core_clk] getNet]
-  set x 0
-  set y 0
-  set count 0
+  # One strong buffer beside each macro's clock pins, fed from the first
+  # level of the tree: the macros are then clocked ahead of the registers'
+  # leaves, and no long wire hangs on one driver.
+  set trunk [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set macros {}
   foreach iterm [$macro_clock getITerms] {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [$box yMin]
-    incr count
+    set inst [$iterm getInst]
+    if {[lsearch -exact $macros $inst] < 0} {
+      lappend macros $inst
+    }
   }
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] macro_clock_driver]
-  [$driver findITerm A] connect $root
-  [$driver findITerm Y] connect $macro_clock
-  $driver setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $driver setPlacementStatus PLACED
-  utl::info FLW 912 "macro clocks: $count pins on the root through [$driver getName]"
+  set index 0
+  foreach inst $macros {
+    set pin_box [[$inst findITerm rclk] getBBox]
+    set driver [odb::dbInst_create $block $buffer_master "macro_clock_driver_$index"]
+    set leaf [odb::dbNet_create $block "macro_clock_$index"]
+    $leaf setSigType CLOCK
+    [$driver findITerm A] connect $trunk
+    [$driver findITerm Y] connect $leaf
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $driver setPlacementStatus PLACED
+    incr index
+  }
+  odb::dbNet_destroy $macro_clock
+  utl::info FLW 912 "macro clocks: $index macros fed from [$trunk getName]"
 }
 
 set ::clock_tree_built 1
