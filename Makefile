@@ -62,6 +62,7 @@ floorplan-check-fault: $(SLICE_PLACED)
 	FAULT_ODB=build/floorplan_fault.odb openroad -exit -no_init -no_splash tests/faults/turn_macro.tcl
 	! CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_fault.odb CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@echo "floorplan check failed on the faulty slice, as it must"
 
 # Own checks: four-state power-up, scan shift through every chain
 xcheck:
