@@ -1,4 +1,5 @@
-# After the tree: the macro clock pins are fed from the clock root, the SDC
+# After the tree: the macro clock pins are fed from the clock root (slice) or
+# join the tree with the slices' trunk (top), the SDC
 # is read again with the clocks propagated (port budgets follow the clock
 # arrival), then setup and hold are repaired.
 
@@ -43,6 +44,10 @@ if {$macro_clock != "NULL"} {
   }
   odb::dbNet_destroy $macro_clock
   utl::info FLW 912 "macro clocks: $index macros fed from [$trunk getName]"
+}
+
+if {[$block findNet slice_clock] != "NULL"} {
+  source $::env(FLOW_SCRIPTS)/top_clock_trunk.tcl
 }
 
 set ::clock_tree_built 1

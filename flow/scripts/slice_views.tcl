@@ -36,6 +36,11 @@ set_drive 0 [get_ports {core_clk ring_clk}]
 # The top's tree supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
 
+# The top balances its tree against the slice registers' mean latency.
+set handle [open $::env(RESULTS_DIR)/vrf_slice_$corner.latency w]
+puts $handle "core_clk [format %.1f [mean_clock_arrival core_clk]]"
+close $handle
+
 write_timing_model -scene $corner $::env(RESULTS_DIR)/vrf_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/vrf_slice.lef

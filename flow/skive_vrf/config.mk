@@ -84,6 +84,8 @@ export SKIVE_FLOW = 1
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export SKIVE_SLICE_CLOCK = 1
+export SKIVE_SLICE_LATENCY = $(SLICE_VIEWS)/vrf_slice_slow.latency
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIVE_SDC = $(SKIVE_HOME)/constraints/skive_vrf_func.sdc
