@@ -92,8 +92,9 @@ top-synth: slice-abstract
 top-floorplan: slice-abstract
 	$(TOP) floorplan
 
-# Straight out of placement the top misses by up to 100 ps, so it also gets
-# the flow's post-placement timing repair.
+# The flow's post-placement timing repair shows what repair reaches before
+# the tree. Its database is a report only: the tree step starts from the
+# legalized placement and repairs after the tree.
 top-place: slice-abstract
 	$(TOP) place place_repair_timing
 

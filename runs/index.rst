@@ -29,14 +29,18 @@ slice-route-5              slice     detailed   n/a              n/a          n/
 slice-route-6, 103.68 um   slice     detailed   n/a              n/a          n/a       0        1,293  after iteration 4, stopped
 slice-route-6, 108.0 um    slice     global     n/a              n/a          648 buf   0        n/a    reserve moved to M2 and M3
 slice-route-6, 108.0 um    slice     detailed   n/a              n/a          n/a       n/a      496    after iteration 5, running
+slice-route-6, 108.0 um    slice     routed     -17.4            -29.9        +1.7      0        1      18,217, GDS, sign-off OPEN
 top-place-3 (4_cts views)  top       repaired   +0.7             0            n/a       n/a      n/a    57.24 um strip
 top-cts-2 (probe)          top       tree       -147.8           -36,441      -181.8    n/a      n/a    gates 230 ps early, no repair
+top-cts-3, bare trunk      top       tree       -66.0            -395.7       -39.6     n/a      n/a    4,853 hold buffers; slices 113 ps late at FF
+top-cts-3, buffered trunk  top       tree       -69.1            -439.6       -8.7      2,378    n/a    4,961 hold buffers; global route stopped
 top-cts-1 (4_cts views)    top       placed     -3.5             -20.0        n/a       n/a      n/a    29,532
 top-cts-1 (4_cts views)    top       tree       -106.4           -2,471       -223      n/a      n/a    stopped in hold repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
-column of a detailed route counts the router's own markers; no run has
-reached a GDS yet. The overflow of the placed rows is a global route of the
+column of a detailed route counts the router's own markers. Only the routed
+slice has a GDS; its timing is sign-off's, from extracted parasitics. The
+top's overflow is from a two-iteration probe of the same database. The overflow of the placed rows is a global route of the
 placed slice with five congestion iterations
 (``2026-12-24-slice-route-2.rst``).

@@ -54,6 +54,14 @@ set ::clock_tree_built 1
 source $::env(SKIVE_SDC)
 estimate_parasitics -placement
 
+# The platform's *xp* pattern also bars the kit's delay cells. At the top,
+# where 577 refill inputs and the payload macros' 50 ps hold need delay,
+# buffers alone came to about 5,000 in tight clusters that overflowed
+# global routing, so the top frees the delay cells for hold repair.
+if {[info exists ::env(SKIVE_HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
 repair_timing_helper
 
 # Hold buffers in front of the slice's macros join their channel fence, or

@@ -89,6 +89,7 @@ export SKIVE_SLICE_LATENCY = $(SLICE_VIEWS)/vrf_slice_slow.latency
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIVE_SDC = $(SKIVE_HOME)/constraints/skive_vrf_func.sdc
+export SKIVE_HOLD_DELAY_CELLS = 1
 export HOLD_SLACK_MARGIN = 8
 export SKIP_REPORT_METRICS = 1
 

@@ -27,9 +27,9 @@ SLICE_BASE := $(RESULTS)/vrf_slice/results/asap7/vrf_slice/base
 TOP_BASE := $(RESULTS)/skive_vrf/results/asap7/skive_vrf/base
 OPENROAD := openroad -exit -no_init -no_splash -threads 3
 
-# Netlists from the flow, by default from each level's placed database
-SLICE_STAGE ?= 3_place
-TOP_STAGE ?= 3_6_place_repair_timing
+# Netlists from the flow, by default from each level's final database
+SLICE_STAGE ?= 6_final
+TOP_STAGE ?= 6_final
 
 $(OUT)/flow/vrf_slice.v: $(SLICE_BASE)/$(SLICE_STAGE).odb
 	mkdir -p $(@D)

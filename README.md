@@ -8,19 +8,20 @@ out-of-order long-vector processor. It holds 64 physical vector registers of
 after selection. It is built in ASAP7 at 850 MHz as a top level (`skive_vrf`)
 with four hardened slices (`vrf_slice`) and 36 SRAM macros.
 
-![placed slice](runs/2026-12-24-slice-place-108.png)
+![routed slice](runs/2026-12-24-slice-routed-108.png)
 
-One placed slice (106.0 x 108.0 um): the eight bank macros in a row across
+One routed slice (106.0 x 108.0 um): the eight bank macros in a row across
 the south part, each facing pair's pin channel between them, the write data
 steering in the strip under the row, and the crossbar, cache slots and
 operand registers above it.
 
-**Status: not signed off.** The slice was made 13 um taller so that its
-detailed route converges, and was in detailed routing when this was written;
-the top has been placed on the shorter south strip with the slice's
-clock-tree views, and a trial tree showed its clock gates 230 ps early. No level has a GDS
-or a sign-off run yet. The open items are listed in `signoff/pending` and
-below.
+**Status: not signed off.** The slice is routed, has a GDS and routed
+views, and its first full sign-off run fails on six items of its own
+(`runs/2026-12-24-slice-signoff-1.rst`). The top has a balanced clock tree
+on the slice's views but did not pass global routing: its hold buffers,
+about 5,000, crowd the refill inputs and the payload macros
+(`runs/2026-12-24-top-cts-3.rst`). The top has no GDS or sign-off run yet.
+The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
@@ -30,7 +31,7 @@ rests on the kit's typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice (108.0 um) after global route: setup +3.2 ps, hold +8.0 ps at the 8 ps margin; top placed +0.7 ps, after a trial tree -147.8 ps setup and -181.8 ps hold, not repaired | `runs/2026-12-24-slice-route-3.rst`, `runs/2026-12-24-top-cts-2.rst` |
+| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice routed, sign-off: setup -17.4 ps at SS (5 endpoints), hold +1.7 ps; top after its tree and repair (placement parasitics): setup -69.1 ps at the writeback pins, hold -8.7 ps at the 8 ps margin | `runs/2026-12-24-slice-signoff-1.rst`, `runs/2026-12-24-top-cts-3.rst` |
 | select loop margin | at least 100 ps setup slack at SS after routing | not met: -3.5 ps placed (top WNS, loop paths) | `runs/2026-12-24-top-cts-1.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
@@ -38,15 +39,15 @@ rests on the kit's typical-only views.
 | SLVT | at most 25% of cells | slice 16.3%, top 11.4% (placed) | same |
 | slice utilization | 53% | 37.7%, not met (routability, see `doc/plan.rst`) | `make floorplan-check` |
 | outline | about 3:1, slice channels at most 12 um | 465.9 x 166.3 um (2.8:1), 10.2 um channels | `doc/plan.rst` |
-| static IR drop | 3% per rail (2% top, 1% slice) | not run | |
-| DRC, LVS, antennas | as a stock block | not run | |
+| static IR drop | 3% per rail (2% top, 1% slice) | slice 1.13% (VSS) and 1.11% (VDD), not met; top not run | `runs/2026-12-24-slice-signoff-1.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck), one short left by the router; top not run | same |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels (two survivors, below) | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
 108.0 um slice (37.7%, both chains traced) and on the top placed beside it
 (all 578 refill pins of each side on their edge); the scan-shift simulation
-passed through the 95.04 um slice's chains of 3,349 and 4 flops and was not
-rerun on the 108.0 um slice; the four-state power-up check passes on the RTL
+passed through the placed 108.0 um slice's chains of 3,349 and 4 flops, and
+was not run on the routed slice or on the top placed beside it; the four-state power-up check passes on the RTL
 of both levels; each fails on its broken copy. Flat timing waits for routed
 netlists.
 
@@ -93,13 +94,15 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 ## What is open
 
-* Detailed routing of the slice, its GDS and routed abstract, and then the
-  top's routing, GDS and every sign-off check after placement
+* The slice's own misses: setup on the writeback inputs, slew on the
+  writeback bank select, clock-pin slew, IR drop and one short
   (`signoff/pending`).
-* The top's tree: the tree builder puts the 38 clock gates with the slices
-  on its macro tree, so gated registers are clocked 230 ps before the rest
-  (`runs/2026-12-24-top-cts-2.rst`); and the writeback paths into the slices
-  (-106 ps in run 1).
+* The writeback window: the slice was closed against the top's own 470 ps
+  and 0 ps, which leaves the top nothing for its clock paths, so the
+  writeback pins miss setup and hold together at the top. The slice is to be
+  closed again against 530 ps and -40 ps; a trial of that met setup after
+  global route (`runs/2026-12-24-top-cts-3.rst`).
+* The top's global route, GDS and every sign-off check after its tree.
 * The select loop's 100 ps margin for the ECO, and the ECO revision.
 * IR drop with the bump feed points (`flow/scripts/bump_sources.tcl` writes
   them from the routed top), DRC, LVS and flat timing (`make flat-timing`,
