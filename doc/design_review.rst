@@ -14,34 +14,34 @@ First round
 ==== ============================================================= ======== ============================================================== ====================================================
 id   failing case                                                  severity fix                                                            covered by
 ==== ============================================================= ======== ============================================================== ====================================================
-R1   A consumer woken in cycle 10 and selected in 11 read the bank  serious  The slice writes at the end of ``t+2`` from its writeback       bench ``directed``: consumer selected in the first
+R1   A consumer woken in cycle 10 and selected in 11 read the bank serious  The slice writes at the end of ``t+2`` from its writeback      bench ``directed``: consumer selected in the first
      on the edge of the write of its new value; writing earlier             registers and the consumer samples at the end of ``t+3``. A    cycle after its wakeup, and last old reader granted
      hit the last reader of the old value instead.                          new wakeup comes no earlier than the cycle after the last      one cycle before the new wakeup; bench assertion on
                                                                             grant of an old reader.                                        the lanes' rule
-R2   A reuse fill made in the cycle of the new value's wakeup       serious  The R1 rule, and a fill whose tag matches a wakeup of the       bench ``directed``; operand-cache model
-     kept the old value, and later consumers hit stale data.                same cycle leaves its slot invalid.                            (``model/ocache.m``), which finds the stale hit with
+R2   A reuse fill made in the cycle of the new value's wakeup kept serious  The R1 rule, and a fill whose tag matches a wakeup of the same bench ``directed``; operand-cache model
+     the old value, and later consumers hit stale data.                     cycle leaves its slot invalid.                                 (``model/ocache.m``), which finds the stale hit with
                                                                                                                                            the fill rule off and the lanes one cycle early
-R3   The throughput figure was either trivial (difference 2 only)   serious  Workload with differences 1, 2 and 3, the dispatch pairing      bench ``workload`` (``uops_per_kcycle``, at least
-     or unreachable (elements alternating between halves).                   rule, half the instructions waiting on wakeups; a second run    1,700) and ``alternating`` (information)
+R3   The throughput figure was either trivial (difference 2 only)  serious  Workload with differences 1, 2 and 3, the dispatch pairing     bench ``workload`` (``uops_per_kcycle``, at least
+     or unreachable (elements alternating between halves).                  rule, half the instructions waiting on wakeups; a second run   1,700) and ``alternating`` (information)
                                                                             prints the alternating figure for information.
-R4   The slice's macro row (8 x 8.36 um and four 8 um channels,     serious  Slice of about 106 x 84 um; die near 465 x 155 um with a        slice floorplan and placement run in ``runs/``
-     98.9 um) did not fit a 92 um slice.                                    65 um south strip.
-R5   A loop closed with 50 ps left no room for the ECO's two gate   serious  The loop keeps at least 100 ps of setup slack at SS after       routed timing of the loop endpoints (*planned*);
-     levels.                                                                routing, and the ECO decodes its count from its own flops.     ECO revision sign-off (*planned*)
-R6   A core reset alone, after an odd number of ring updates,       serious  The toggle synchronizer has no reset and the last-seen toggle   bench ``resets``: core reset after one and after two
-     made the core apply the ring values at release.                        follows it during a core reset.                                updates, and in each cycle of an update in flight
-R7   The reset rule was stated at the pin while the logic lags it  serious  The interface gives the exact edges at which each reset acts    bench ``resets``: first access at the first
+R4   The slice's macro row (8 x 8.36 um and four 8 um channels,    serious  Slice of about 106 x 84 um; die near 465 x 155 um with a 65 um slice floorplan and placement run in ``runs/``
+     98.9 um) did not fit a 92 um slice.                                    south strip.
+R5   A loop closed with 50 ps left no room for the ECO's two gate  serious  The loop keeps at least 100 ps of setup slack at SS after      routed timing of the loop endpoints (*planned*); ECO
+     levels.                                                                routing, and the ECO decodes its count from its own flops.     revision sign-off (*planned*)
+R6   A core reset alone, after an odd number of ring updates, made serious  The toggle synchronizer has no reset and the last-seen toggle  bench ``resets``: core reset after one and after two
+     the core apply the ring values at release.                             follows it during a core reset.                                updates, and in each cycle of an update in flight
+R7   The reset rule was stated at the pin while the logic lags it  serious  The interface gives the exact edges at which each reset acts   bench ``resets``: first access at the first
      by several edges, so early transfers were dropped.                     and ends; transfers in between are lost.                       accepting edge and one edge earlier, every port
-R8   Two picks with destinations in one bank pair and equal lane    minor    The lanes delay port 1 on a match seen on the wakeups; a        bench assertion on the lanes' rule; bench ``ring``
+R8   Two picks with destinations in one bank pair and equal lane   minor    The lanes delay port 1 on a match seen on the wakeups; a       bench assertion on the lanes' rule; bench ``ring``
      latency wrote back in one cycle.                                       collision still writes port 0 and sets a sticky bit.           collision case reads the sticky bit
-R9   Off-loop hit flags would need every entry compared with the    minor    Depth and cells are counted before relying on them; a          trial synthesis and placement of the loop in ``runs/``
-     fill tags, at about today's depth.                                     conflict fill must hit for its own micro-op the next cycle.
-R10  Cache slots as the only size lever probably end at 16.         minor    The loop and tag comparison are written for 16 slots; the      first synthesis cell counts in ``runs/``
+R9   Off-loop hit flags would need every entry compared with the   minor    Depth and cells are counted before relying on them; a conflict trial synthesis and placement of the loop in
+     fill tags, at about today's depth.                                     fill must hit for its own micro-op the next cycle.             ``runs/``
+R10  Cache slots as the only size lever probably end at 16.        minor    The loop and tag comparison are written for 16 slots; the      first synthesis cell counts in ``runs/``
                                                                             first synthesis sets the count.
-R11  The refill bus did not fit on M6 in a 40 um strip.             minor    South strip of about 65 um, about 1,000 M6 tracks.             top global-route congestion map (*planned*)
-R12  Spare gates in the base layout drive nothing.                  minor    No spare cells; the base layout leaves placement room beside   ECO run: cells added and moved, at most 300 (*planned*)
-                                                                            the grant logic.
-R13  The cache-size lever was read as padding.                      rejected No change. Every slot serves operand reuse, and 4 to 16 slots  first synthesis record
+R11  The refill bus did not fit on M6 in a 40 um strip.            minor    South strip of about 65 um, about 1,000 M6 tracks.             top global-route congestion map (*planned*)
+R12  Spare gates in the base layout drive nothing.                 minor    No spare cells; the base layout leaves placement room beside   ECO run: cells added and moved, at most 300
+                                                                            the grant logic.                                               (*planned*)
+R13  The cache-size lever was read as padding.                     rejected No change. Every slot serves operand reuse, and 4 to 16 slots  first synthesis record
                                                                             are allowed once trial synthesis is in.
 ==== ============================================================= ======== ============================================================== ====================================================
 
@@ -51,16 +51,17 @@ Second round
 ==== ============================================================= ======== ============================================================== ====================================================
 id   failing case                                                  severity fix                                                            covered by
 ==== ============================================================= ======== ============================================================== ====================================================
-C1   Port 1's writeback delayed a cycle after its wakeup, because   serious  The lanes delay a wakeup and its writeback together, so two     bench assertion that two wakeups of one cycle never
+C1   Port 1's writeback delayed a cycle after its wakeup, because  serious  The lanes delay a wakeup and its writeback together, so two    bench assertion that two wakeups of one cycle never
      port 0 used the same bank pair, was written on the edge at             wakeups of one cycle never name one bank pair.                 name one bank pair, and that each writeback follows
      which a woken consumer read the bank.                                                                                                 its wakeup by exactly one cycle
-C2   A wakeup that arrived while rename held a stalled dispatch was  serious  Rename folds every earlier wakeup into ``dispatch_src_ready``,  bench ``random``: a wakeup in each cycle of a stall
-     missed, and the micro-op never issued.                                 which is exempt from the held-offer rule.
-C3   A configuration shifted and updated while the core was in       serious  A pending flag records an update seen during a core reset, and  bench ``resets``: ring update during a core reset
+C2   A wakeup that arrived while rename held a stalled dispatch    serious  Rename folds every earlier wakeup into ``dispatch_src_ready``, bench ``random``: a wakeup in each cycle of a stall
+     was missed, and the micro-op never issued.                             which is exempt from the held-offer rule.
+C3   A configuration shifted and updated while the core was in     serious  A pending flag records an update seen during a core reset, and bench ``resets``: ring update during a core reset
      reset was lost at release.                                             the core applies the held configuration when the reset ends.
-C4   An asynchronous reset pin released near an edge ends the        serious  The first accepting edge is the fifth or the sixth after the   bench ``resets``: first access at edge 5 and edge 4 of
-     reset one edge later than counted, and a refill in the                  pin rises; senders without a ready signal wait for the sixth.  the release; bench ``late_core`` and ``late_ring``
-     first allowed cycle was dropped.                                                                                                      (``make late-capture``), a late capture of each pin
-C5   The ECO's cancel count could pass four during a conflict       serious  The ECO's count saturates at four and keeps the younger pick's  not built yet; ECO bench case with a self-conflicting
-     fill of the younger pick and lose its priority.                        priority until a younger pick is granted.                      younger pick (*planned*)
+C4   An asynchronous reset pin released near an edge ends the      serious  The first accepting edge is the fifth or the sixth after the   bench ``resets``: first access at edge 5 and edge 4
+     reset one edge later than counted, and a refill in the first           pin rises; senders without a ready signal wait for the sixth.  of the release; bench ``late_core`` and
+     allowed cycle was dropped.                                                                                                            ``late_ring`` (``make late-capture``), a late
+                                                                                                                                           capture of each pin
+C5   The ECO's cancel count could pass four during a conflict fill serious  The ECO's count saturates at four and keeps the younger pick's not built yet; ECO bench case with a
+     of the younger pick and lose its priority.                             priority until a younger pick is granted.                      self-conflicting younger pick (*planned*)
 ==== ============================================================= ======== ============================================================== ====================================================

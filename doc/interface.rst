@@ -305,12 +305,12 @@ registers before it reaches the logic, which it resets synchronously. Counting
 as edge 1 the first edge of the pin's own clock that samples the new level of
 the pin:
 
-=================================== ============= =============
+=================================== ============= ==============================
 event                               after a fall  after a rise
-=================================== ============= =============
+=================================== ============= ==============================
 logic starts or stops being reset   edge 5        edge 4 (last reset edge)
-first edge that accepts a transfer  none          edge 5
-=================================== ============= =============
+first edge that accepts a transfer  none          edge 5; edge 6 for a dispatch
+=================================== ============= ==============================
 
 Because the pin is asynchronous, edge 1 is the first or the second edge after
 the pin changes. A sender must therefore count from the pin's change: it may
@@ -361,5 +361,5 @@ writeback and read of one row at one edge        excluded by the wakeup rules; n
 two dispatches in one cycle                      half 0's micro-op is older
 ring strobes in one cycle                        capture, else shift, else update
 ring update during a core reset                  applied when the core reset ends
-access at the first edge after a reset           accepted from edge 5 of the release (sixth edge after the pin)
+access at the first edge after a reset           accepted from edge 5 of the release, a dispatch from edge 6
 ================================================ ================================================================

@@ -42,19 +42,19 @@ Changes, one at a time
 * The slice grows from 84.24 um to 95.04 um, because the crossbar's read data
   and the writeback data both run east to west above the macro row.
 
-======================================================= ====== ====== ====== ===== =======
-placed slice                                              M2     M3     M4    M5   total
-======================================================= ====== ====== ====== ===== =======
-84.24 um, writeback registered once (run 1)               4407   1202   4754   492  10,855
-84.24 um, write registers per bank pair, one tie a macro  2219    513   2777   226   5,735
-84.24 um, channels fenced                                 1246    182   1767    54   3,249
-84.24 um, steering fenced over the mouth                   935    626   1140   292   2,993
-91.8 um, steering over the mouth                           231    200    386    97     914
-91.8 um, steering in the strip                            1655   1404   2349   247   5,655
-95.04 um, steering in the strip                           1526   1536   2233   206   5,501
-91.8 um, steering split                                    519    201    716   163   1,599
-95.04 um, steering split                                    93     56     89    27     265
-======================================================= ====== ====== ====== ===== =======
+======================================================== ==== ==== ==== === ======
+placed slice                                               M2   M3   M4  M5  total
+======================================================== ==== ==== ==== === ======
+84.24 um, writeback registered once (run 1)              4407 1202 4754 492 10,855
+84.24 um, write registers per bank pair, one tie a macro 2219  513 2777 226  5,735
+84.24 um, channels fenced                                1246  182 1767  54  3,249
+84.24 um, steering fenced over the mouth                  935  626 1140 292  2,993
+91.8 um, steering over the mouth                          231  200  386  97    914
+91.8 um, steering in the strip                           1655 1404 2349 247  5,655
+95.04 um, steering in the strip                          1526 1536 2233 206  5,501
+91.8 um, steering split                                   519  201  716 163  1,599
+95.04 um, steering split                                   93   56   89  27    265
+======================================================== ==== ==== ==== === ======
 
 The 91.8 um and 95.04 um rows with the steering over the mouth or in the
 strip were placed in a scratch copy of the repository with the same scripts.
