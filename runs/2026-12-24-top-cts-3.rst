@@ -103,5 +103,42 @@ every input, and their data comes straight from the dispatch ports.
 
 The platform's ``*xp*`` pattern also bars the kit's delay cells (HB1xp67 to
 HB4xp67). The top now frees them for its hold repair
-(``SKIVE_HOLD_DELAY_CELLS``); a run of the tree step with them was started
-at the end of this session (next section, if present).
+(``SKIVE_HOLD_DELAY_CELLS``).
+
+With the routed slice's views and delay cells
+---------------------------------------------
+
+The tree step was run again on the same placement, now with the routed
+slice's views (mean register latency 339.5 ps at SS and 196.1 ps at FF)
+and the delay cells free for hold repair:
+
+======================= =================== ===================
+                        buffers only        with delay cells
+======================= =================== ===================
+slice views             clock-tree stage    routed
+slices from top's mean  +0.7 ps SS          -6.7 ps SS, -1.4 ps FF
+setup before repair     -124.1 ps, 944      -125.8 ps, 964
+setup after repair      -69.1 ps, 16        -98.3 ps, 36
+hold before repair      2,067 endpoints     -109.1 ps, 1,522
+hold buffers inserted   4,961               178
+hold after repair       -8.7 ps             +6.5 ps
+======================= =================== ===================
+
+(Hold figures are repair's, against its 8 ps margin.) The setup misses left
+are all at the writeback pins; the routed views' setup arcs are larger than
+the clock-tree stage's, so the window is shorter still. The hold misses at
+the same pins no longer show at this margin.
+
+Global routing of this database still overflowed. The flow's run went
+through its 30 extra iterations and began another round; it was stopped
+after 35 minutes. A two-iteration probe gives 1,701 (M2 439, M4 709, M6
+533), no longer at the refill inputs (54 west of x = 50 um) but around the
+payload macros and the issue queue beside them::
+
+   x 150-200 um, y 0-60 um    1,259   payload macros of half 0
+   x 250-300 um, y 0-60 um      346   payload macros of half 1
+
+The nets named most often there are the macros' read data, the dispatch
+payload into them and the issue-queue entries' gated clocks. The strip's
+floorplan around the payload macros (their pin edge and the room between
+them and the queue) is the next thing to change; it was not tried.

@@ -34,6 +34,7 @@ top-place-3 (4_cts views)  top       repaired   +0.7             0            n/
 top-cts-2 (probe)          top       tree       -147.8           -36,441      -181.8    n/a      n/a    gates 230 ps early, no repair
 top-cts-3, bare trunk      top       tree       -66.0            -395.7       -39.6     n/a      n/a    4,853 hold buffers; slices 113 ps late at FF
 top-cts-3, buffered trunk  top       tree       -69.1            -439.6       -8.7      2,378    n/a    4,961 hold buffers; global route stopped
+top-cts-3, delay cells     top       tree       -98.3            -1,350.8     +6.5      1,701    n/a    178 hold buffers; routed slice views
 top-cts-1 (4_cts views)    top       placed     -3.5             -20.0        n/a       n/a      n/a    29,532
 top-cts-1 (4_cts views)    top       tree       -106.4           -2,471       -223      n/a      n/a    stopped in hold repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================

@@ -17,9 +17,11 @@ operand registers above it.
 
 **Status: not signed off.** The slice is routed, has a GDS and routed
 views, and its first full sign-off run fails on six items of its own
-(`runs/2026-12-24-slice-signoff-1.rst`). The top has a balanced clock tree
-on the slice's views but did not pass global routing: its hold buffers,
-about 5,000, crowd the refill inputs and the payload macros
+(`runs/2026-12-24-slice-signoff-1.rst`). The top has a clock tree balanced to the
+slices' own latency at both corners; its first global route overflowed
+where about 5,000 hold buffers crowded the refill inputs and the payload
+macros. With the kit's delay cells freed for hold repair it needs 178, but
+global routing still overflows around the payload macros
 (`runs/2026-12-24-top-cts-3.rst`). The top has no GDS or sign-off run yet.
 The open items are listed in `signoff/pending` and below.
 
@@ -31,7 +33,7 @@ rests on the kit's typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice routed, sign-off: setup -17.4 ps at SS (5 endpoints), hold +1.7 ps; top after its tree and repair (placement parasitics): setup -69.1 ps at the writeback pins, hold -8.7 ps at the 8 ps margin | `runs/2026-12-24-slice-signoff-1.rst`, `runs/2026-12-24-top-cts-3.rst` |
+| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice routed, sign-off: setup -17.4 ps at SS (5 endpoints), hold +1.7 ps; top after its tree and repair (placement parasitics, routed slice views): setup -98.3 ps at the writeback pins, hold +6.5 ps against the 8 ps margin | `runs/2026-12-24-slice-signoff-1.rst`, `runs/2026-12-24-top-cts-3.rst` |
 | select loop margin | at least 100 ps setup slack at SS after routing | not met: -3.5 ps placed (top WNS, loop paths) | `runs/2026-12-24-top-cts-1.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
