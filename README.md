@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the bench with coverage and mutants at both
 levels, the slice flow through placement, the floorplan and scan check and its
-fault case, and early sign-off at both levels (15.9 minutes on this machine from a clean clone at commit `223316c`, with a 12-thread detailed route running beside it).
+fault case, and early sign-off at both levels (16.9 minutes on this machine from a clean clone at commit `437f87e`, with a flow run of the top beside it).
 Other targets:
 
 | target | what it does |
