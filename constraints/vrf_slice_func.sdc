@@ -37,10 +37,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# North edge, budgets as at the top
+# North edge
+# The top's writeback ports feed these pins through its own input buffers,
+# and the top's clock reaches its reference register and the slice on split
+# branches, so OCV acts on both. The slice therefore keeps 60 ps of the top's
+# 470 ps budget for setup and 40 ps for hold. At 470 ps and 0 ps the routed
+# slice left the top 98 ps short at the writeback pins.
 set writeback_ports [get_ports writeback_*]
-set_input_delay {*}$core_outside -max 470 $writeback_ports
-set_input_delay {*}$core_outside -min 0 $writeback_ports
+set_input_delay {*}$core_outside -max 530 $writeback_ports
+set_input_delay {*}$core_outside -min -40 $writeback_ports
 
 set operand_ports [get_ports operand_*]
 set_output_delay {*}$core_outside -max 470 $operand_ports
