@@ -249,9 +249,11 @@ channels (at most 12 um are allowed) and puts the slices' M3 and M5 pins on
 the top's tracks, right under the top's own operand and writeback pins. The
 south strip is 57.24 um tall. The select, grant and tag logic sits at its
 centre under the ``u_slice1``/``u_slice2`` boundary, with half 0's queue to
-the west and half 1's to the east. Each half's two payload macros face each
-other across an 8 um channel at the south edge, 58 um from the centre, under
-the half's dispatch and lane pins. Refill stage 1 is fenced into the west
+the west and half 1's to the east. Each half's two payload macros stand back
+to back at the south edge, 58 um from the centre, under the half's dispatch
+and lane pins, with their pin edges facing out to the west and east. Facing
+each other across an 8 um channel, they put about 300 pins into a gap that
+has no rows, and global routing overflowed there. Refill stage 1 is fenced into the west
 12 um of the strip and stage 2 into the east 12 um, and the bus runs between
 them. The ring node is near the west edge with the ring pins. A region
 beside the grant logic is held at a lower placement density through global

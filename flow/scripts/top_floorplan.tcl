@@ -56,9 +56,10 @@ set center [expr {$slice_x0 + 2 * $slice_pitch - $channel / 2.0}]
 set half_center [list [expr {$center - 58.0}] [expr {$center + 58.0}]]
 
 # Payload macros
-# Each half's two macros face each other across an 8 um channel at the
-# south edge, under the half's queue. Their read and write data pins are at
-# the bottom of the pin edge, next to the dispatch and lane pins.
+# Each half's two macros stand back to back at the south edge, under the
+# half's queue, with their pin edges facing out to the west and east. Facing
+# each other across an 8 um channel, which gets no rows, they put about 300
+# pins into it, and global routing overflowed there (runs/2026-12-24-top-cts-3.rst).
 set payload_width [microns [[[lindex [insts_of fakeregfile_32x46] 0] getMaster] getWidth]]
 foreach inst [insts_of fakeregfile_32x46] {
   if {![regexp {u_payload(\d)_(low|high)\.} [$inst getName] -> half part]} {
@@ -66,11 +67,11 @@ foreach inst [insts_of fakeregfile_32x46] {
   }
   set middle [lindex $half_center $half]
   if {$part eq "low"} {
-    set x [expr {$middle - 4.0 - $payload_width}]
-    set orient MY
-  } else {
-    set x [expr {$middle + 4.0}]
+    set x [expr {$middle - 1.0 - $payload_width}]
     set orient R0
+  } else {
+    set x [expr {$middle + 1.0}]
+    set orient MY
   }
   place_macro -macro_name [$inst getName] -location [list $x 2.16] -orientation $orient
   $inst setPlacementStatus FIRM

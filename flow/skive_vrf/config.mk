@@ -40,6 +40,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
   $(SLICE_VIEWS)/vrf_slice_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS)/vrf_slice.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib $(SLICE_VIEWS)/vrf_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis, as for the slice
@@ -65,13 +66,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 
 # Placement
 # The top's cells fill about 12% of the free core, so routability-driven
 # placement has nothing to gain. With it on, it inflated the cells by 288%
 # and diverged (GPL-0305).
+# At 0.55 the queue halves packed to 60-68% in 10 um bins, and those bins
+# overflowed in global routing while the 50-57% bins at the centre did not.
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export TNS_END_PERCENT = 100
 
