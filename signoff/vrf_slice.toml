@@ -41,9 +41,11 @@ input_ns = [0.020, 0.706]
 name = "core_rst_n"
 input_ns = [0.020, 0.706]
 
+# The writeback pins keep 60 ps of the top's 470 ps for its input buffers and
+# its split clock branches, and 40 ps for hold.
 [[timing.port]]
 name = "writeback_*"
-input_ns = [0.0, 0.470]
+input_ns = [-0.040, 0.530]
 
 [[timing.port]]
 name = "operand_*"
