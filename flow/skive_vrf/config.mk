@@ -72,10 +72,8 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 # The top's cells fill about 12% of the free core, so routability-driven
 # placement has nothing to gain. With it on, it inflated the cells by 288%
 # and diverged (GPL-0305).
-# At 0.55 the queue halves packed to 60-68% in 10 um bins, and those bins
-# overflowed in global routing while the 50-57% bins at the centre did not.
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export TNS_END_PERCENT = 100
 
