@@ -40,8 +40,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
 
 # Functional ports keep their functional budgets
 set writeback_ports [get_ports writeback_*]
-set_input_delay {*}$core_outside -max 470 $writeback_ports
-set_input_delay {*}$core_outside -min 0 $writeback_ports
+set_input_delay {*}$core_outside -max 530 $writeback_ports
+set_input_delay {*}$core_outside -min -40 $writeback_ports
 
 set operand_ports [get_ports operand_*]
 set_output_delay {*}$core_outside -max 470 $operand_ports
