@@ -30,9 +30,12 @@ gds = "build/flow/vrf_slice/results/asap7/vrf_slice/base/6_final.gds"
 lib = { slow = "build/flow/vrf_slice/results/asap7/vrf_slice/base/vrf_slice_slow.lib", typical = "build/flow/vrf_slice/results/asap7/vrf_slice/base/vrf_slice_typ.lib", fast = "build/flow/vrf_slice/results/asap7/vrf_slice/base/vrf_slice_fast.lib" }
 report = "build/signoff/vrf_slice/report.json"
 
-# Power is fed from the chip's bumps, one rail every 50 um on M9.
+# Power is fed from the chip's bumps, one rail every 50 um on M9. The
+# sources below were written by flow/scripts/bump_sources.tcl.
 [power]
 mode = "func"
+sources.VDD = [["M9", 36.680, 25.000], ["M9", 36.680, 75.000], ["M9", 36.680, 125.000], ["M9", 62.600, 25.000], ["M9", 62.600, 75.000], ["M9", 62.600, 125.000], ["M9", 114.440, 25.000], ["M9", 114.440, 75.000], ["M9", 114.440, 125.000], ["M9", 166.280, 25.000], ["M9", 166.280, 75.000], ["M9", 166.280, 125.000], ["M9", 218.120, 25.000], ["M9", 218.120, 75.000], ["M9", 218.120, 125.000], ["M9", 269.960, 25.000], ["M9", 269.960, 75.000], ["M9", 269.960, 125.000], ["M9", 321.800, 25.000], ["M9", 321.800, 75.000], ["M9", 321.800, 125.000], ["M9", 373.640, 25.000], ["M9", 373.640, 75.000], ["M9", 373.640, 125.000], ["M9", 425.480, 25.000], ["M9", 425.480, 75.000], ["M9", 425.480, 125.000]]
+sources.VSS = [["M9", 59.400, 50.000], ["M9", 59.400, 100.000], ["M9", 59.400, 150.000], ["M9", 111.240, 50.000], ["M9", 111.240, 100.000], ["M9", 111.240, 150.000], ["M9", 137.160, 50.000], ["M9", 137.160, 100.000], ["M9", 137.160, 150.000], ["M9", 189.000, 50.000], ["M9", 189.000, 100.000], ["M9", 189.000, 150.000], ["M9", 240.840, 50.000], ["M9", 240.840, 100.000], ["M9", 240.840, 150.000], ["M9", 292.680, 50.000], ["M9", 292.680, 100.000], ["M9", 292.680, 150.000], ["M9", 344.520, 50.000], ["M9", 344.520, 100.000], ["M9", 344.520, 150.000], ["M9", 396.360, 50.000], ["M9", 396.360, 100.000], ["M9", 396.360, 150.000], ["M9", 448.200, 50.000], ["M9", 448.200, 100.000], ["M9", 448.200, 150.000]]
 
 # Ports that the specification's budgets leave out
 [[timing.port]]
