@@ -39,6 +39,7 @@ slice-signoff-2, window    slice     routed     -31.6            -224.4       +1
 top-route-1, density 0.45  top       tree       -0.9             -1.3         -4.6      14       n/a    payload macros turned; 50 min tree step
 top-route-1, density 0.55  top       tree       +0.1             0            +2.0      16       n/a    payload macros turned; 21 min tree step
 top-route-1, density 0.55  top       global     -11.9            -41.0        +8.0      0        n/a    after repair, 4 writeback endpoints
+top-route-1                top       routed     -61.5            -2,693       met       0        0      GDS, sign-off FAIL then OPEN (record)
 top-cts-1 (4_cts views)    top       placed     -3.5             -20.0        n/a       n/a      n/a    29,532
 top-cts-1 (4_cts views)    top       tree       -106.4           -2,471       -223      n/a      n/a    stopped in hold repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================

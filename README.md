@@ -8,22 +8,24 @@ out-of-order long-vector processor. It holds 64 physical vector registers of
 after selection. It is built in ASAP7 at 850 MHz as a top level (`skive_vrf`)
 with four hardened slices (`vrf_slice`) and 36 SRAM macros.
 
-![routed slice](runs/2026-12-24-slice-routed-108.png)
+![routed top](runs/2026-12-24-top-routed.png)
 
-One routed slice (106.0 x 108.0 um): the eight bank macros in a row across
-the south part, each facing pair's pin channel between them, the write data
-steering in the strip under the row, and the crossbar, cache slots and
-operand registers above it.
+The routed top (465.9 x 166.3 um): the four slices along the north edge as
+blocks, and the south strip with the queue halves, the select and grant
+logic, the payload macros at the south edge and the refill bus from west to
+east.
 
-**Status: not signed off.** The slice is routed, has a GDS and routed
-views, and its first full sign-off run fails on six items of its own
-(`runs/2026-12-24-slice-signoff-1.rst`). The top has a clock tree balanced to the
-slices' own latency at both corners; its first global route overflowed
-where about 5,000 hold buffers crowded the refill inputs and the payload
-macros. With the kit's delay cells freed for hold repair it needs 178, but
-global routing still overflows around the payload macros
-(`runs/2026-12-24-top-cts-3.rst`). The top has no GDS or sign-off run yet.
-The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels are routed, have a GDS and a
+recorded sign-off run. The slice's run is OPEN on setup (-31.6 ps), slew,
+clock skew and slew, and IR drop (1.27% against 1%)
+(`runs/2026-12-24-slice-signoff-2.rst`). The top was routed on slice views
+taken from the slice's global route, while the slice itself was being
+routed, so its sign-off finds the routed slice's LEF different from the one
+it was built with, and LVS does not trace. Its other misses are setup on
+the select loop (-61.5 ps), the static IR drop with bump feed points
+(19.99%), clock-pin slew and DRC markers on M4
+(`runs/2026-12-24-top-route-1.rst`). The open items are listed in
+`signoff/pending` and below.
 
 ## Targets
 
@@ -33,25 +35,26 @@ rests on the kit's typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice routed, sign-off: setup -17.4 ps at SS (5 endpoints), hold +1.7 ps; top after its tree and repair (placement parasitics, routed slice views): setup -98.3 ps at the writeback pins, hold +6.5 ps against the 8 ps margin | `runs/2026-12-24-slice-signoff-1.rst`, `runs/2026-12-24-top-cts-3.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -3.5 ps placed (top WNS, loop paths) | `runs/2026-12-24-top-cts-1.rst` |
+| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -31.6 ps at SS (20 writeback endpoints), hold +1.4 ps; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-24-slice-signoff-2.rst`, `runs/2026-12-24-top-route-1.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree) | `runs/2026-12-24-top-route-1.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
-| cells | about 113,000 with 36 macros | about 114,500 placed (4 x 21,246 slice + 29,532 top), 36 macros | `runs/index.rst` |
-| SLVT | at most 25% of cells | slice 16.3%, top 11.4% (placed) | same |
+| cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
+| SLVT | at most 25% of cells | slice 16.3%, top 11.4% (placed, earlier runs) | `runs/index.rst` |
 | slice utilization | 53% | 37.7%, not met (routability, see `doc/plan.rst`) | `make floorplan-check` |
 | outline | about 3:1, slice channels at most 12 um | 465.9 x 166.3 um (2.8:1), 10.2 um channels | `doc/plan.rst` |
-| static IR drop | 3% per rail (2% top, 1% slice) | slice 1.13% (VSS) and 1.11% (VDD), not met; top not run | `runs/2026-12-24-slice-signoff-1.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck), one short left by the router; top not run | same |
+| static IR drop | 3% per rail (2% top, 1% slice) | slice 1.27% (VDD); top 19.99% (VDD) and 17.92% (VSS) fed at the bump points; neither met | `runs/2026-12-24-top-route-1.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, LVS not traced (slice LEF mismatch); ASAP7 has no antenna rules | same |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels (two survivors, below) | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
-108.0 um slice (37.7%, both chains traced) and on the top placed beside it
-(all 578 refill pins of each side on their edge); the scan-shift simulation
-passed through the placed 108.0 um slice's chains of 3,349 and 4 flops, and
-was not run on the routed slice or on the top placed beside it; the four-state power-up check passes on the RTL
-of both levels; each fails on its broken copy. Flat timing waits for routed
-netlists.
+108.0 um slice (37.7%, both chains traced); the scan-shift simulation
+passes through the routed slice's chains of 3,349 and 4 flops and was not
+yet run on the routed top; flat timing of the routed top with its four
+routed slices ran in both modes at SS and FF and fails (setup -61.5 ps,
+hold -46.6 ps at SS, -18.2 ps at FF), so its fault case has not run; the
+four-state power-up check passes on the RTL of both levels. Every check
+that ran its fault case failed on its broken copy.
 
 ## Layout of the repository
 
@@ -86,7 +89,7 @@ Other targets:
 | `make slice`, `make top` | each level through placement |
 | `make xcheck` | four-state power-up simulation in Icarus |
 | `make late-capture` | bench runs `late_core` and `late_ring` in Verilator, with each reset synchronizer capturing the release one edge late, and their fault case |
-| `make scanshift` | scan shift through every chain of both placed levels |
+| `make scanshift` | scan shift through every chain of both routed levels |
 | `make flat-timing` | flat timing of the routed block in `sta`, both modes at SS and FF, and its fault case |
 | `make signoff` | both levels to GDS and every sign-off check (hours; not yet passing) |
 
@@ -96,19 +99,23 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 ## What is open
 
-* The slice's own misses: setup on the writeback inputs, slew on the
-  writeback bank select, clock-pin slew, IR drop and one short
-  (`signoff/pending`).
-* The writeback window: the slice was closed against the top's own 470 ps
-  and 0 ps, which leaves the top nothing for its clock paths, so the
-  writeback pins miss setup and hold together at the top. The slice is to be
-  closed again against 530 ps and -40 ps; a trial of that met setup after
-  global route (`runs/2026-12-24-top-cts-3.rst`).
-* The top's global route, GDS and every sign-off check after its tree.
-* The select loop's 100 ps margin for the ECO, and the ECO revision.
-* IR drop with the bump feed points (`flow/scripts/bump_sources.tcl` writes
-  them from the routed top), DRC, LVS and flat timing (`make flat-timing`,
-  written, waiting for routed netlists).
+* The top is to be rebuilt on the routed slice's views. Its run used views
+  from the slice's global route, so the slice master differs from the
+  routed slice's LEF (macros, LVS, DRC) and the tree was balanced to an
+  estimated slice latency. Flat timing puts the slice registers 86 ps
+  before the top's at SS, where the tree's own balance found 6.2 ps, and
+  the dispatch inputs then miss hold by 46.6 ps in flat timing.
+* The top's supply mesh: fed at the bump points, the drop reaches 20% at
+  the slices, ten times its 2% share.
+* The select loop: -61.5 ps routed, against the 100 ps of margin that the
+  ECO needs, and the ECO revision.
+* The slice's own misses: setup on the writeback inputs after routing,
+  slew on hold buffers of those inputs, clock-pin slew and port skew, and
+  IR drop. A repair after detailed routing, inside the router's own
+  session, is being tried; run in a fresh session it made the router take
+  up every net again.
+* DRC markers on M4 and M5 in the top's GDS, first seen near the payload
+  macros of half 1, not yet traced.
 * Two mutants survive at the ports because they are equivalent there: a bank
   macro's read enable held at 1 (the macro reads more often, and the data is
   used only after a valid read), and a bank pair's write register loading in
