@@ -80,7 +80,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the bench with coverage and mutants at both
 levels, the slice flow through placement, the floorplan and scan check and its
-fault case, and early sign-off at both levels (16.9 minutes on this machine from a clean clone at commit `437f87e`, with a flow run of the top beside it).
+fault case, and early sign-off at both levels (17.5 minutes on this machine from a clean clone at commit `c392c2f`, with a sign-off run of the top and a slice route beside it).
 Other targets:
 
 | target | what it does |
