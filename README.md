@@ -49,8 +49,9 @@ rests on the kit's typical-only views.
 
 The project's own checks: the floorplan and scan check passes on the placed
 108.0 um slice (37.7%, both chains traced); the scan-shift simulation
-passes through the routed slice's chains of 3,349 and 4 flops and was not
-yet run on the routed top; flat timing of the routed top with its four
+passes through every chain of both routed levels (slice: 3,349 and 4
+flops; top: 4,295 and 33 flops of its own, and the slices' 3,349 on four
+chains); flat timing of the routed top with its four
 routed slices ran in both modes at SS and FF and fails (setup -61.5 ps,
 hold -46.6 ps at SS, -18.2 ps at FF), so its fault case has not run; the
 four-state power-up check passes on the RTL of both levels. Every check
