@@ -73,5 +73,17 @@ slice. Its extraction agreed with sign-off's, and it buffered 12 slew
 misses and resized its way out of the one setup miss it saw, but the
 detailed router then took up every net again on top of the old wires (1.3
 million markers at 60% of its first iteration), so it was stopped and is
-not in the flow. Its result was never routed or timed. Making the router keep the untouched nets is the next step, since the
-ECO revision needs the same mechanics.
+not in the flow. Its result was never routed or timed.
+
+The same script then ran as the hook after detailed routing, inside the
+router's own session, on a scratch route of this slice with 9 threads.
+There the router kept the untouched nets: the repair buffered 15 slew
+misses, resized six cells for 12 setup endpoints and added 2 hold buffers,
+and the 154 changed nets routed to no marker in 12 more iterations
+(35 min). Extracted again, that database still misses: setup -23.2 ps and
+hold -4.2 ps on three endpoints each, and 33 slew pins (worst 530.1 ps).
+The repair times its new nets with wire-load models (EST-0027), so the
+buffers it adds are sized for wires they do not get. The hook stays out of
+the flow until it times the changed nets from their global routes and
+converges. The ECO revision needs the same in-session mechanics.
+

@@ -112,9 +112,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   ECO needs, and the ECO revision.
 * The slice's own misses: setup on the writeback inputs after routing,
   slew on hold buffers of those inputs, clock-pin slew and port skew, and
-  IR drop. A repair after detailed routing, inside the router's own
-  session, is being tried; run in a fresh session it made the router take
-  up every net again.
+  IR drop. A repair after detailed routing inside the router's own
+  session routes only the changed nets, but does not close yet, because it
+  sizes its new buffers with wire-load models
+  (`runs/2026-12-24-slice-signoff-2.rst`).
 * DRC markers on M4 and M5 in the top's GDS, first seen near the payload
   macros of half 1, not yet traced.
 * Two mutants survive at the ports because they are equivalent there: a bank
