@@ -4,8 +4,8 @@
 // fills and loads the grant registers that drive the slices and lane control.
 //
 // The cache hits come from each entry's hit flags, so every entry works out
-// its reads, self conflict and claim before the pick, and the pick only
-// carries them through the multiplexer. After it, the loop is the overlap of
+// its reads, self conflict, claim and fill tags before the pick, and the pick
+// only carries them through the multiplexer. After it, the loop is the overlap of
 // the two claims and the grant. The fill order is formed for both outcomes
 // of the younger pick and selected last.
 module vrf_select_grant
@@ -50,6 +50,10 @@ module vrf_select_grant
   logic [1:0][15:0][3:0] entry_claim;
   logic [1:0][15:0][2:0] entry_first;
   logic [1:0][15:0][1:0] entry_second;
+  logic [1:0][15:0][TAG_BITS-1:0] entry_first_tag;
+  logic [1:0][15:0][TAG_BITS-1:0] entry_second_tag;
+  logic [1:0][15:0][1:0] entry_first_bank;
+  logic [1:0][15:0][1:0] entry_second_bank;
 
   // pick and picked fields
   logic [1:0][15:0]     pick;
@@ -69,12 +73,9 @@ module vrf_select_grant
   logic [1:0][1:0]      pick_second;
 
   // per source fields of the picks
-  logic [1:0][2:0][TAG_BITS-1:0] source_tag;
   logic [1:0][2:0][1:0]          source_bank;
   logic [1:0][2:0][ROW_BITS-1:0] source_row;
   logic [1:0][2:0]               conflict_source;
-  logic [1:0][2:0]               first_source;
-  logic [1:0][2:0]               second_source;
 
   // contest
   logic [15:0] cross_column;
@@ -135,6 +136,21 @@ module vrf_select_grant
       assign entry_first[h][i][2] = ~self_conflict & ~need[0] & ~need[1] & need[2];
       assign entry_second[h][i][0] = need[0] & need[1];
       assign entry_second[h][i][1] = need[2] & (need[0] ^ need[1]);
+
+      // Fill tags and banks are formed here, ahead of the pick, so that the
+      // pick multiplexer carries them straight to the fill order.
+      logic [2:0][TAG_BITS-1:0] tag;
+      logic [2:0][1:0]          bank;
+
+      for (genvar k = 0; k < 3; k++) begin : g_source
+        assign tag[k] = {entry_preg[h][i][6*k +: 6], entry_egroup[h][i]};
+        assign bank[k] = {entry_bank[h][i][4*k+3] | entry_bank[h][i][4*k+2], entry_bank[h][i][4*k+3] | entry_bank[h][i][4*k+1]};
+      end
+
+      assign entry_first_tag[h][i] = ({TAG_BITS{entry_first[h][i][0]}} & tag[0]) | ({TAG_BITS{entry_first[h][i][1]}} & tag[1]) | ({TAG_BITS{entry_first[h][i][2]}} & tag[2]);
+      assign entry_second_tag[h][i] = ({TAG_BITS{entry_second[h][i][0]}} & tag[1]) | ({TAG_BITS{entry_second[h][i][1]}} & tag[2]);
+      assign entry_first_bank[h][i] = ({2{entry_first[h][i][0]}} & bank[0]) | ({2{entry_first[h][i][1]}} & bank[1]) | ({2{entry_first[h][i][2]}} & bank[2]);
+      assign entry_second_bank[h][i] = ({2{entry_second[h][i][0]}} & bank[1]) | ({2{entry_second[h][i][1]}} & bank[2]);
     end
 
     // oldest ready entry
@@ -164,6 +180,10 @@ module vrf_select_grant
     logic [3:0]  claim_mux;
     logic [2:0]  first_mux;
     logic [1:0]  second_mux;
+    logic [TAG_BITS-1:0] first_tag_mux;
+    logic [TAG_BITS-1:0] second_tag_mux;
+    logic [1:0]  first_bank_mux;
+    logic [1:0]  second_bank_mux;
 
     always_comb begin
       index_mux = '0;
@@ -179,6 +199,10 @@ module vrf_select_grant
       claim_mux = '0;
       first_mux = '0;
       second_mux = '0;
+      first_tag_mux = '0;
+      second_tag_mux = '0;
+      first_bank_mux = '0;
+      second_bank_mux = '0;
       for (int i = 0; i < 16; i++) begin
         index_mux = index_mux | ({4{pick[h][i]}} & 4'(i));
         src_valid_mux = src_valid_mux | ({3{pick[h][i]}} & entry_src_valid[h][i]);
@@ -193,6 +217,10 @@ module vrf_select_grant
         claim_mux = claim_mux | ({4{pick[h][i]}} & entry_claim[h][i]);
         first_mux = first_mux | ({3{pick[h][i]}} & entry_first[h][i]);
         second_mux = second_mux | ({2{pick[h][i]}} & entry_second[h][i]);
+        first_tag_mux = first_tag_mux | ({TAG_BITS{pick[h][i]}} & entry_first_tag[h][i]);
+        second_tag_mux = second_tag_mux | ({TAG_BITS{pick[h][i]}} & entry_second_tag[h][i]);
+        first_bank_mux = first_bank_mux | ({2{pick[h][i]}} & entry_first_bank[h][i]);
+        second_bank_mux = second_bank_mux | ({2{pick[h][i]}} & entry_second_bank[h][i]);
       end
     end
 
@@ -209,13 +237,14 @@ module vrf_select_grant
     assign pick_claim[h] = claim_mux;
     assign pick_first[h] = first_mux;
     assign pick_second[h] = second_mux;
+    assign first_tag[h] = first_tag_mux;
+    assign second_tag[h] = second_tag_mux;
+    assign first_bank[h] = first_bank_mux;
+    assign second_bank[h] = second_bank_mux;
     assign conflict_source[h] = {1'b0, pick_conflict_source[h]};
-    assign first_source[h] = pick_first[h];
-    assign second_source[h] = {pick_second[h], 1'b0};
 
     // per source fields
     for (genvar k = 0; k < 3; k++) begin : g_source
-      assign source_tag[h][k] = {pick_preg[h][6*k +: 6], pick_egroup[h]};
       assign source_row[h][k] = {pick_preg[h][6*k +: 6], pick_egroup[h][2]};
       assign source_bank[h][k] = {pick_bank[h][k][3] | pick_bank[h][k][2], pick_bank[h][k][3] | pick_bank[h][k][1]};
     end
@@ -251,29 +280,6 @@ module vrf_select_grant
     // made even with reuse fills off, or the pick could never be granted.
     assign first_if_proceed[h] = (reuse_fill_enable | pick_self_conflict[h]) & (|pick_first[h]);
     assign second_if_proceed[h] = reuse_fill_enable & ~pick_self_conflict[h] & (|pick_second[h]);
-
-    logic [TAG_BITS-1:0] first_tag_mux;
-    logic [TAG_BITS-1:0] second_tag_mux;
-    logic [1:0]          first_bank_mux;
-    logic [1:0]          second_bank_mux;
-
-    always_comb begin
-      first_tag_mux = '0;
-      second_tag_mux = '0;
-      first_bank_mux = '0;
-      second_bank_mux = '0;
-      for (int k = 0; k < 3; k++) begin
-        first_tag_mux = first_tag_mux | ({TAG_BITS{first_source[h][k]}} & source_tag[h][k]);
-        second_tag_mux = second_tag_mux | ({TAG_BITS{second_source[h][k]}} & source_tag[h][k]);
-        first_bank_mux = first_bank_mux | ({2{first_source[h][k]}} & source_bank[h][k]);
-        second_bank_mux = second_bank_mux | ({2{second_source[h][k]}} & source_bank[h][k]);
-      end
-    end
-
-    assign first_tag[h] = first_tag_mux;
-    assign second_tag[h] = second_tag_mux;
-    assign first_bank[h] = first_bank_mux;
-    assign second_bank[h] = second_bank_mux;
   end
 
   // bank read rows; claims never overlap, so each bank pair has one reader
