@@ -6,7 +6,13 @@ set stage 6_final
 if {[info exists ::env(SLICE_VIEW_SOURCE)]} {
   set stage $::env(SLICE_VIEW_SOURCE)
 }
-load_design $stage.odb $stage.sdc
+
+# The flow's own SDC is not read: its driving cell on the clock ports can't
+# be taken back, and it left 87 ps of port delay in the views at SS.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corners $::env(CORNERS)
 if {[llength $corners] != 1} {
@@ -28,9 +34,8 @@ if {$stage eq "6_final"} {
 }
 set_propagated_clock [all_clocks]
 
-# The model would add the clock port's driving cell into every arc, so the
-# top would read hold at the slice pins about 25 ps better than flat timing
-# does. The clock ports are driven ideally here.
+# The model would add a clock port's driving cell into every arc. The SDC
+# gives the clock ports none, and they are driven ideally here.
 set_drive 0 [get_ports {core_clk ring_clk}]
 
 # The top's tree supplies the source latency.
