@@ -4,8 +4,9 @@
 #   openroad -exit -no_splash flow/scripts/bump_sources.tcl
 #
 # The chip's bumps stand on a 50 um grid for each rail, VSS offset from VDD
-# by half a pitch in both directions. Each bump lands on the nearest M9
-# strap of its rail, at the bump's own height.
+# by half a pitch in both directions. Each bump lands on a 16 um pad, so
+# every M9 strap of its rail that passes under the pad is fed along the
+# pad's height, at points 1.6 um apart.
 
 set odb_file build/flow/skive_vrf/results/asap7/skive_vrf/base/6_final.odb
 if {[info exists ::env(BUMP_ODB)]} {
@@ -16,43 +17,52 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch 50.0
+set pad 16.0
+set step 1.6
 
-proc strap_centers {block net_name} {
-  set centers {}
+proc m9_straps {block net_name} {
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
         continue
       }
-      lappend centers [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
     }
   }
-  if {[llength $centers] == 0} {
+  if {[llength $straps] == 0} {
     error "no M9 straps on $net_name"
   }
-  return $centers
+  return $straps
 }
 
 foreach {net offset} {VDD 0.0 VSS 0.5} {
-  set straps [strap_centers $block $net]
+  set straps [m9_straps $block $net]
   set points {}
+  set bumps 0
   for {set x [expr {($offset + 0.5) * $pitch}]} {$x < [$die dx] / double($dbu)} {set x [expr {$x + $pitch}]} {
-    # nearest strap of the rail
-    set best ""
-    foreach strap $straps {
-      set distance [expr {abs([lindex $strap 0] / double($dbu) - $x)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $strap]
-      }
-    }
-    lassign [lindex $best 1] strap_x strap_y0 strap_y1
     for {set y [expr {($offset + 0.5) * $pitch}]} {$y < [$die dy] / double($dbu)} {set y [expr {$y + $pitch}]} {
-      set y_dbu [expr {round($y * $dbu)}]
-      if {$y_dbu < $strap_y0 || $y_dbu > $strap_y1} {
-        continue
+      set fed 0
+      foreach strap $straps {
+        lassign $strap strap_x strap_y0 strap_y1
+        set strap_x [expr {$strap_x / double($dbu)}]
+        if {abs($strap_x - $x) > $pad / 2} {
+          continue
+        }
+        for {set point_y [expr {$y - $pad / 2 + $step / 2}]} {$point_y < $y + $pad / 2} {set point_y [expr {$point_y + $step}]} {
+          if {$point_y * $dbu < $strap_y0 || $point_y * $dbu > $strap_y1} {
+            continue
+          }
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          incr fed
+        }
       }
-      lappend points [format {["M9", %.3f, %.3f]} [expr {$strap_x / double($dbu)}] $y]
+      if {$fed == 0} {
+        error "the $net bump at $x $y reaches no M9 strap"
+      }
+      incr bumps
     }
   }
+  puts stderr "$net: $bumps bumps, [llength $points] points"
   puts "sources.$net = \[[join $points {, }]\]"
 }
