@@ -1,7 +1,10 @@
-# Bump feed points of the top's supply mesh, printed as the [power] sources
+# Bump feed points of the top's supply mesh, written as the [power] sources
 # of signoff/skive_vrf.toml (the lines there were written by this script).
 #
 #   openroad -exit -no_splash flow/scripts/bump_sources.tcl
+#
+# The lines go to build/bump_sources.toml, not to the log, which breaks
+# lines of more than 4 kB.
 #
 # The chip's bumps stand on a 50 um grid for each rail, VSS offset from VDD
 # by half a pitch in both directions. Each bump lands on a 16 um pad, so
@@ -36,6 +39,11 @@ proc m9_straps {block net_name} {
   return $straps
 }
 
+set out_file build/bump_sources.toml
+if {[info exists ::env(BUMP_OUT)]} {
+  set out_file $::env(BUMP_OUT)
+}
+set out [open $out_file w]
 foreach {net offset} {VDD 0.0 VSS 0.5} {
   set straps [m9_straps $block $net]
   set points {}
@@ -63,6 +71,7 @@ foreach {net offset} {VDD 0.0 VSS 0.5} {
       incr bumps
     }
   }
-  puts stderr "$net: $bumps bumps, [llength $points] points"
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "$net: $bumps bumps, [llength $points] points"
+  puts $out "sources.$net = \[[join $points {, }]\]"
 }
+close $out
