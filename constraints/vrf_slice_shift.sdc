@@ -10,10 +10,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-# The clock pins are driven by the top's trunk buffers, not by a port
-# driver. A BUFx2 there added about 87 ps at SS to the slice's clock latency
-# in its timing views, which flat timing does not see.
+# At the top the clock pins are driven by the trunk buffers. The timing
+# views are written with ::skive_views set and leave the clock ports
+# undriven, because a BUFx2 there added 87 ps at SS to the slice's clock
+# latency in the views, which flat timing does not see.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::skive_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -24,6 +24,7 @@ set corner [lindex $corners 0]
 # which leave scan_en free with an eight-cycle exception.
 unset -nocomplain ::env(SKIVE_FLOW)
 set ::clock_tree_built 1
+set ::skive_views 1
 source $::env(SKIVE_SDC)
 # Before routing (4_cts, so that the top can start early) the wires are
 # estimated from placement.
@@ -34,8 +35,9 @@ if {$stage eq "6_final"} {
 }
 set_propagated_clock [all_clocks]
 
-# The model would add a clock port's driving cell into every arc. The SDC
-# gives the clock ports none, and they are driven ideally here.
+# The model would add a clock port's driving cell into every arc. With
+# ::skive_views set the SDC gives the clock ports none, and they are driven
+# ideally here.
 set_drive 0 [get_ports {core_clk ring_clk}]
 
 # The top's tree supplies the source latency.
