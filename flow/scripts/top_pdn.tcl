@@ -48,13 +48,14 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Payload macros
 # Their supply pins are M4 bars 0.096 um wide, which the M5 straps of the
-# macro grid pick up every 2.16 um and carry to M6. The straps keep 0.4 um
-# clear of the pin edges (x = 0 on the west macro, 6.08 um on the mirrored
-# east one), so that the router can still drop onto the pins from M5.
+# macro grid pick up every 2.16 um and carry to the core grid's M6. The
+# straps keep 0.4 um clear of the pin edges (x = 0 on the west macro,
+# 6.08 um on the mirrored east one), so that the router can still drop onto
+# the pins from M5. M6 straps over the macros as well took the horizontal
+# tracks that the queue's nets need across the macro column, and global
+# routing did not converge.
 define_pdn_grid -name payload -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid payload -layer M5 -width 0.216 -spacing 0.144 -pitch 2.16 -offset 0.812
-add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.252 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}
-add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch {0.34 0.08}
