@@ -24,7 +24,10 @@ east            M4, M6   ``refill_out_*``
 Slice ``s`` spans x = 5.6 + 116.2 s to 111.6 + 116.2 s um, and its 774
 operand and 276 writeback pins lie within that span. Signals use M2 to M7
 inside the block. M8 and M9 carry the block's power mesh, and the chip feeds
-it at its bumps on a 50 um grid for each rail.
+it at its bumps on a 50 um grid for each rail. The block's drop analysis
+places the VDD bumps at (25 + 50 i, 25 + 50 j) um from the block's origin
+and the VSS bumps half a pitch off in both directions, each on a 16 um pad
+over the M9 straps. A bump grid with another origin changes the drop.
 
 Timing at the ports
 -------------------

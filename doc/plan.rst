@@ -263,6 +263,37 @@ M7 and uses M8 and M9 for its power mesh.
 The static IR-drop limit of 3% is shared as 2% for the top and 1% for each
 slice, because the drops add.
 
+Power grid
+----------
+
+The block draws about 320 mW, and each slice about 70 mW, which is about
+6 W/mm2 under the slice's outline (power analysis of the first routed top).
+The chip feeds each rail at bumps 50 um apart, VDD at (25 + 50 i, 25 + 50 j)
+um and VSS half a pitch off in both directions, and we assume a 16 um pad at
+each bump, so every M9 strap of the rail under the pad is fed. The top's
+grid is sized for the slices:
+
+========= ============================ ===================================
+layer     straps (each rail)           reason
+========= ============================ ===================================
+M9, M8    1.9 um every 5.8 um          0.4 ohm a square; the widest straps
+                                       under the 2 um limit at the 1 um
+                                       spacing that wide straps need
+M7        0.544 um every 1.62 um       spreads the bump current to M6
+M6        0.288 um every 1.08 um over  lands on the slices' M5 supply pins
+          the slices, every 6.48 um
+          in the strip
+M5        0.12 um every 6.48 um, and   reaches the M1 and M2 rails, and the
+          0.216 um every 2.16 um over  payload macros' 0.096 um M4 bars
+          the payload macros
+========= ============================ ===================================
+
+The drop solver draws a hardened block's whole current at the middle of each
+of its supply pins, so the slice current leaves the top's grid along each
+slice's centre line. One M6 strap of each rail passes 0.27 um either side of
+that line. With one 1.6 um strap of each rail every 25.92 um on M8 and M9,
+the first routed top dropped 140 mV at the slices.
+
 Scan
 ----
 
