@@ -62,7 +62,11 @@ if {[info exists ::env(SKIVE_HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
 
+if {[info exists ::env(SKIVE_CTS_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(SKIVE_CTS_SETUP_MARGIN)
+}
 repair_timing_helper
+unset -nocomplain ::env(SETUP_SLACK_MARGIN)
 
 # Hold buffers in front of the slice's macros join their channel fence, or
 # the legalizer would push them out of the channel.
