@@ -24,8 +24,10 @@ routed, so its sign-off finds the routed slice's LEF different from the one
 it was built with, and LVS does not trace. Its other misses are setup on
 the select loop (-61.5 ps), the static IR drop with bump feed points
 (19.99%), clock-pin slew and DRC markers on M4
-(`runs/2026-12-24-top-route-1.rst`). The open items are listed in
-`signoff/pending` and below.
+(`runs/2026-12-24-top-route-1.rst`). A second build of the top, on the
+routed slice's views and with a reworked supply mesh, has its tree and
+global route but is not yet routed (`runs/2026-12-25-top-route-2.rst`).
+The open items are listed in `signoff/pending` and below.
 
 ## Targets
 
@@ -36,14 +38,14 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -31.6 ps at SS (20 writeback endpoints), hold +1.4 ps; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-24-slice-signoff-2.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree) | `runs/2026-12-24-top-route-1.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -58.7 ps at global route, where the repair stalled | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
-| SLVT | at most 25% of cells | slice 16.3%, top 11.4% (placed, earlier runs) | `runs/index.rst` |
+| SLVT | at most 25% of cells | slice 16.3% (placed); top 18.6% after the tree of the second build | `runs/index.rst` |
 | slice utilization | 53% | 37.7%, not met (routability, see `doc/plan.rst`) | `make floorplan-check` |
 | outline | about 3:1, slice channels at most 12 um | 465.9 x 166.3 um (2.8:1), 10.2 um channels | `doc/plan.rst` |
-| static IR drop | 3% per rail (2% top, 1% slice) | slice 1.27% (VDD); top 19.99% (VDD) and 17.92% (VSS) fed at the bump points; neither met | `runs/2026-12-24-top-route-1.rst` |
+| static IR drop | 3% per rail (2% top, 1% slice) | slice 1.27% (VDD); top 19.99% (VDD) and 17.92% (VSS) fed at the bump points; neither met. Reworked top mesh: 1.81% (VDD) and 1.79% (VSS) in a probe on the first top's placement (estimate) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-mesh.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, LVS not traced (slice LEF mismatch); ASAP7 has no antenna rules | same |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels (two survivors, below) | `make bench` |
 
@@ -81,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the bench with coverage and mutants at both
 levels, the slice flow through placement, the floorplan and scan check and its
-fault case, and early sign-off at both levels (17.5 minutes on this machine from a clean clone at commit `c392c2f`, with a sign-off run of the top and a slice route beside it).
+fault case, and early sign-off at both levels (16.5 minutes on this machine from a clean clone at commit `adad07c`, with the top's global route beside it).
 Other targets:
 
 | target | what it does |
@@ -100,16 +102,17 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 ## What is open
 
-* The top is to be rebuilt on the routed slice's views. Its run used views
-  from the slice's global route, so the slice master differs from the
-  routed slice's LEF (macros, LVS, DRC) and the tree was balanced to an
-  estimated slice latency. Flat timing puts the slice registers 86 ps
-  before the top's at SS, where the tree's own balance found 6.2 ps, and
-  the dispatch inputs then miss hold by 46.6 ps in flat timing.
-* The top's supply mesh: fed at the bump points, the drop reaches 20% at
-  the slices, ten times its 2% share.
+* The second build of the top is to be routed and signed off. It reads
+  the routed slice's views, which no longer carry a port driver on the
+  clock pins (that driver put 87 ps into the slice latency, which is why
+  flat timing found the slice registers 86 ps before the top's), and the
+  reworked supply mesh (`runs/2026-12-25-top-mesh.rst`).
 * The select loop: -61.5 ps routed, against the 100 ps of margin that the
-  ECO needs, and the ECO revision.
+  ECO needs, and the ECO revision. Its worst path crosses the strip three
+  times between the queue halves and the centre, so the halves have to
+  move closer together (`runs/2026-12-25-top-route-2.rst`).
+* The summed drop: the slice's 1.27% and the top's 1.81% (estimate) would
+  still exceed 3%.
 * The slice's own misses: setup on the writeback inputs after routing,
   slew on hold buffers of those inputs, clock-pin slew and port skew, and
   IR drop. A repair after detailed routing inside the router's own
