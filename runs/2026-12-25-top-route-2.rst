@@ -64,4 +64,28 @@ back; the halves have to come closer to the centre, which the payload
 macros 58 um either side of it hold apart.
 
 The margin now applies after the tree only (``SKIVE_CTS_SETUP_MARGIN``),
-and the global route was run again with repair to zero.
+and the global route was run again with repair to zero. That repair found
+536 endpoints below zero, started at -72.7 ps and was still moving between
+-58 and -103 ps after 800 moves when this record was written.
+
+Payload macros nearer the centre
+--------------------------------
+
+A scratch copy of the floorplan put each half's payload macros (and its
+dispatch and lane pins) 30 um from the centre instead of 58 um, and was
+placed from the same synthesis. Loop endpoints on placement estimates
+(ideal clocks, SS, same slice views):
+
+=============================== =========== ===========
+endpoint                        58 um       30 um
+=============================== =========== ===========
+``u_tags.slot_tag``             -157.6 ps   -89.9 ps
+``u_tags.slot_valid_q``         -121.9 ps   -65.5 ps
+``u_select.grant_read_row``     -134.5 ps   -112.6 ps
+``u_issue1.g_entry``            -94.9 ps    -74.9 ps
+``u_issue0.entry_request``      -93.1 ps    -62.2 ps
+=============================== =========== ===========
+
+A two-iteration global route of that placement overflowed 42 times (M2 27,
+M4 11, M6 4). It was not taken through the tree; it is the next attempt at
+the loop, and nothing in the repository has changed for it yet.
