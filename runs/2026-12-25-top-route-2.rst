@@ -64,9 +64,14 @@ back; the halves have to come closer to the centre, which the payload
 macros 58 um either side of it hold apart.
 
 The margin now applies after the tree only (``SKIVE_CTS_SETUP_MARGIN``),
-and the global route was run again with repair to zero. That repair found
-536 endpoints below zero, started at -72.7 ps and was still moving between
--58 and -103 ps after 800 moves when this record was written.
+and the global route was run again with repair to zero. The route itself
+converged after 27 extra iterations (10 min). The repair found 536
+endpoints below zero, started at -72.7 ps and ended after 68 minutes at
+-47.5 ps, with 372 endpoints below zero (TNS -1,447 ps), 1,148 cells resized
+(1,007 of them to a faster threshold voltage) and 74 buffers. Hold repair
+then left -45.0 ps at the scan input of ``u_lane.g_half[0].payload_q[32]``
+with no buffer inserted (RSZ-0064). The detailed route of this database
+started but did not finish in the session.
 
 Payload macros nearer the centre
 --------------------------------

@@ -42,6 +42,7 @@ top-route-1, density 0.55  top       global     -11.9            -41.0        +8
 top-route-1                top       routed     -61.5            -2,693       met       0        0      GDS, sign-off FAIL then OPEN (record)
 top-route-2, margin 80     top       tree       -2.4             -2.4         -24.0     n/a      n/a    35,411; routed slice views, new mesh
 top-route-2, margin 80     top       global     -58.7            -2,667       n/a       0        n/a    repair stalled 70 min, stopped
+top-route-2, margin 0      top       global     -47.5            -1,447       -45.0     0        n/a    372 endpoints; detailed route not done
 top-cts-1 (4_cts views)    top       placed     -3.5             -20.0        n/a       n/a      n/a    29,532
 top-cts-1 (4_cts views)    top       tree       -106.4           -2,471       -223      n/a      n/a    stopped in hold repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
