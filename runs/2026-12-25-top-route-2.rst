@@ -71,7 +71,7 @@ endpoints below zero, started at -72.7 ps and ended after 68 minutes at
 (1,007 of them to a faster threshold voltage) and 74 buffers. Hold repair
 then left -45.0 ps at the scan input of ``u_lane.g_half[0].payload_q[32]``
 with no buffer inserted (RSZ-0064). The detailed route of this database
-started but did not finish in the session.
+started but had not finished when this record was written.
 
 Payload macros nearer the centre
 --------------------------------
