@@ -106,3 +106,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_uops_per_kcycle"
 min = 1700
+
+# Outline, fixed at RTL freeze: the four slices at the specification's 53%
+# utilization (106.0 x 84.24 um) in a row over the 57.24 um south strip,
+# 465.856 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 66500

@@ -34,3 +34,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline, fixed at RTL freeze: the slice at the specification's 53%
+# utilization, 106.0 x 84.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 8950
