@@ -65,3 +65,31 @@ C4   An asynchronous reset pin released near an edge ends the      serious  The 
 C5   The ECO's cancel count could pass four during a conflict fill serious  The ECO's count saturates at four and keeps the younger pick's not built yet; ECO bench case with a
      of the younger pick and lose its priority.                             priority until a younger pick is granted.                      self-conflicting younger pick (*planned*)
 ==== ============================================================= ======== ============================================================== ====================================================
+
+Third round
+-----------
+
+Two changes after the RTL freeze were reviewed the same way before their RTL
+was kept: the crossbar's selects copied per column group of 32 bits in the
+slice, and the fill registers of the tag array copied beside each queue
+half. The reviewer had only the requirements and the changed plan, and
+checked the synthesis cases with small Yosys and EQY runs of its own.
+
+==== ============================================================= ======== ============================================================== ====================================================
+id   failing case                                                  severity fix                                                            covered by
+==== ============================================================= ======== ============================================================== ====================================================
+D1   Synthesis merges registers with equal inputs, so the copies   serious  ``keep`` on the copies' register processes, which Yosys keeps  floorplan check ``copies`` (3 copies of 20 flops in
+     collapse into one without a warning; ``keep`` on the                   as cell attributes through mapping; the placed design is       the placed top); synthesized slice held 4 x 50 copy
+     declarations alone did not stop it (12 of 33 flops left).              checked for the copies.                                        flops before that change was dropped
+D2   Each one-hot select must still reach every bit of its group,  minor    Judged at global route before keeping the change. It made the  ``runs/2026-12-25-slice-columns.rst``
+     so column copies may save little wire above the macro row.             band worse (13,657 overflow against 498) and was not kept.
+D3   The wire figures were compared loosely (35,500 um is about    minor    The text went with the change; the run record gives the        ``runs/2026-12-25-slice-columns.rst``
+     the bank read data and writeback data together).                       table of each class.
+D4   The RTL freeze section still named the frozen commit as the   minor    The section lists each change since the freeze with its        ``doc/plan.rst``, RTL freeze and outline
+     last RTL change.                                                       reason.
+==== ============================================================= ======== ============================================================== ====================================================
+
+Cases that were worked through and held: a grant hitting a slot that is
+replaced in the same cycle, two fills in one cycle, a core reset during a
+grant, scan shift with the extra clock gates, a fill whose tag matches a
+wakeup of its own cycle, and an entry dispatched in the cycle of a fill.

@@ -95,10 +95,10 @@ module skive_vrf (
   logic [1:0][SLOT_BITS-1:0]               fill_slot;
   logic [OCACHE_ENTRIES-1:0]               slot_valid;
   logic [OCACHE_ENTRIES-1:0][TAG_BITS-1:0] slot_tag;
-  logic [1:0]                              last_fill_taken;
-  logic [1:0]                              last_fill_valid;
-  logic [1:0][TAG_BITS-1:0]                last_fill_tag;
-  logic [1:0][SLOT_BITS-1:0]               last_fill_slot;
+  logic [1:0][1:0]                         half_fill_taken;
+  logic [1:0][1:0]                         half_fill_valid;
+  logic [1:0][1:0][TAG_BITS-1:0]           half_fill_tag;
+  logic [1:0][1:0][SLOT_BITS-1:0]          half_fill_slot;
 
   // dispatch and queue halves
   logic [1:0]             accept;
@@ -192,10 +192,10 @@ module skive_vrf (
     .wakeup_preg     (wakeup_preg),
     .wakeup_egroup   (wakeup_egroup),
     .release_entry   (release_entry[0]),
-    .last_fill_taken (last_fill_taken),
-    .last_fill_valid (last_fill_valid),
-    .last_fill_tag   (last_fill_tag),
-    .last_fill_slot  (last_fill_slot),
+    .last_fill_taken (half_fill_taken[0]),
+    .last_fill_valid (half_fill_valid[0]),
+    .last_fill_tag   (half_fill_tag[0]),
+    .last_fill_slot  (half_fill_slot[0]),
     .entry_valid     (entry_valid[0]),
     .entry_request   (entry_request[0]),
     .entry_src_valid (entry_src_valid[0]),
@@ -226,10 +226,10 @@ module skive_vrf (
     .wakeup_preg     (wakeup_preg),
     .wakeup_egroup   (wakeup_egroup),
     .release_entry   (release_entry[1]),
-    .last_fill_taken (last_fill_taken),
-    .last_fill_valid (last_fill_valid),
-    .last_fill_tag   (last_fill_tag),
-    .last_fill_slot  (last_fill_slot),
+    .last_fill_taken (half_fill_taken[1]),
+    .last_fill_valid (half_fill_valid[1]),
+    .last_fill_tag   (half_fill_tag[1]),
+    .last_fill_slot  (half_fill_slot[1]),
     .entry_valid     (entry_valid[1]),
     .entry_request   (entry_request[1]),
     .entry_src_valid (entry_src_valid[1]),
@@ -269,10 +269,10 @@ module skive_vrf (
     .fill_slot       (fill_slot),
     .slot_valid      (slot_valid),
     .slot_tag        (slot_tag),
-    .last_fill_taken (last_fill_taken),
-    .last_fill_valid (last_fill_valid),
-    .last_fill_tag   (last_fill_tag),
-    .last_fill_slot  (last_fill_slot)
+    .half_fill_taken (half_fill_taken),
+    .half_fill_valid (half_fill_valid),
+    .half_fill_tag   (half_fill_tag),
+    .half_fill_slot  (half_fill_slot)
   );
 
   // select and grant

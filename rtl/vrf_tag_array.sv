@@ -3,7 +3,8 @@
 // fill 1 the next one, and wakeups invalidate matching slots in every cycle.
 // The fills arrive for both outcomes of the younger pick, so each next state
 // is formed twice and fill_select picks one at the flop. The fills of the
-// previous cycle are kept for the queue entries' hit flags.
+// previous cycle are kept for the queue entries' hit flags, in one copy
+// beside each queue half and one here.
 //
 // A fill whose tag matches a wakeup of its own cycle must leave its slot
 // invalid. The fill tag is known only at the end of the select loop, so we
@@ -23,10 +24,10 @@ module vrf_tag_array
   output logic [1:0][SLOT_BITS-1:0]               fill_slot,
   output logic [OCACHE_ENTRIES-1:0]               slot_valid,
   output logic [OCACHE_ENTRIES-1:0][TAG_BITS-1:0] slot_tag,
-  output logic [1:0]                              last_fill_taken,
-  output logic [1:0]                              last_fill_valid,
-  output logic [1:0][TAG_BITS-1:0]                last_fill_tag,
-  output logic [1:0][SLOT_BITS-1:0]               last_fill_slot
+  output logic [1:0][1:0]                         half_fill_taken,
+  output logic [1:0][1:0]                         half_fill_valid,
+  output logic [1:0][1:0][TAG_BITS-1:0]           half_fill_tag,
+  output logic [1:0][1:0][SLOT_BITS-1:0]          half_fill_slot
 );
 
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(OCACHE_ENTRIES - 1);
@@ -36,10 +37,17 @@ module vrf_tag_array
   logic [SLOT_BITS-1:0]      pointer_plus2;
   logic [1:0][SLOT_BITS-1:0] pointer_next;
   logic [1:0][TAG_BITS-1:0]  wakeup_tag;
-  logic [1:0]                last_wakeup_valid;
-  logic [1:0][TAG_BITS-1:0]  last_wakeup_tag;
-  logic [1:0]                last_fill_woken;
-  logic [OCACHE_ENTRIES-1:0] slot_valid_q;
+  logic [1:0]                     fill_taken_next;
+  logic [1:0][TAG_BITS-1:0]       fill_tag_next;
+  logic [2:0][1:0]                copy_fill_taken;
+  logic [2:0][1:0]                copy_fill_valid;
+  logic [2:0][1:0]                copy_fill_woken;
+  logic [2:0][1:0][TAG_BITS-1:0]  copy_fill_tag;
+  logic [2:0][1:0][SLOT_BITS-1:0] copy_fill_slot;
+  logic [1:0]                     last_fill_taken;
+  logic [1:0]                     last_fill_woken;
+  logic [1:0][SLOT_BITS-1:0]      last_fill_slot;
+  logic [OCACHE_ENTRIES-1:0]      slot_valid_q;
 
   // replacement pointer
   assign pointer_plus1 = (pointer == LAST_SLOT) ? '0 : pointer + 1'b1;
@@ -65,26 +73,58 @@ module vrf_tag_array
   end
 
   // fills of the previous cycle and whether a wakeup of their cycle named them
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_fill_taken <= '0;
-      last_wakeup_valid <= '0;
-    end else begin
-      last_fill_taken <= fill_select ? fill_valid[1] : fill_valid[0];
-      last_wakeup_valid <= wakeup_valid;
+  // Copies 0 and 1 stand beside queue halves 0 and 1, and copy 2 serves the
+  // slots here. They have equal inputs and are kept apart on purpose: one
+  // register for all would drive the hit compares of all 32 entries from the
+  // middle of the strip, at the start of the loop.
+  assign fill_taken_next = fill_select ? fill_valid[1] : fill_valid[0];
+  assign fill_tag_next = fill_select ? fill_tag[1] : fill_tag[0];
+
+  for (genvar c = 0; c < 3; c++) begin : g_copy
+    logic [1:0]                fill_taken_q;
+    logic [1:0][TAG_BITS-1:0]  fill_tag_q;
+    logic [1:0][SLOT_BITS-1:0] fill_slot_q;
+    logic [1:0]                wakeup_valid_q;
+    logic [1:0][TAG_BITS-1:0]  wakeup_tag_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_taken_q <= '0;
+        wakeup_valid_q <= '0;
+      end else begin
+        fill_taken_q <= fill_taken_next;
+        wakeup_valid_q <= wakeup_valid;
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      fill_tag_q <= fill_tag_next;
+      fill_slot_q <= fill_slot;
+      wakeup_tag_q <= wakeup_tag;
+    end
+
+    for (genvar f = 0; f < 2; f++) begin : g_fill
+      assign copy_fill_woken[c][f] = (wakeup_valid_q[0] & (fill_tag_q[f] == wakeup_tag_q[0])) | (wakeup_valid_q[1] & (fill_tag_q[f] == wakeup_tag_q[1]));
+      assign copy_fill_valid[c][f] = fill_taken_q[f] & ~copy_fill_woken[c][f];
+    end
+
+    assign copy_fill_taken[c] = fill_taken_q;
+    assign copy_fill_tag[c] = fill_tag_q;
+    assign copy_fill_slot[c] = fill_slot_q;
   end
 
-  always_ff @(posedge clk) begin
-    last_fill_tag <= fill_select ? fill_tag[1] : fill_tag[0];
-    last_fill_slot <= fill_slot;
-    last_wakeup_tag <= wakeup_tag;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_fill_taken[h] = copy_fill_taken[h];
+    assign half_fill_valid[h] = copy_fill_valid[h];
+    assign half_fill_tag[h] = copy_fill_tag[h];
+    assign half_fill_slot[h] = copy_fill_slot[h];
   end
 
-  for (genvar f = 0; f < 2; f++) begin : g_last_fill
-    assign last_fill_woken[f] = (last_wakeup_valid[0] & (last_fill_tag[f] == last_wakeup_tag[0])) | (last_wakeup_valid[1] & (last_fill_tag[f] == last_wakeup_tag[1]));
-    assign last_fill_valid[f] = last_fill_taken[f] & ~last_fill_woken[f];
-  end
+  assign last_fill_taken = copy_fill_taken[2];
+  assign last_fill_woken = copy_fill_woken[2];
+  assign last_fill_slot = copy_fill_slot[2];
 
   // slots
   for (genvar s = 0; s < OCACHE_ENTRIES; s++) begin : g_slot

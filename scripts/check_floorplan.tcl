@@ -33,8 +33,9 @@ set core [$block getCoreArea]
 
 # Targets of each level
 if {$level == "vrf_slice"} {
-  # The plan's 38%, not the specification's 53%: at 53% the slice did not
-  # route on M2 to M5 (doc/plan.rst, Floorplan).
+  # The outline built, not the specification's 53%: at 84.24 um the slice
+  # did not route on M2 to M5 (doc/plan.rst, Floorplan). make targets judges
+  # the 53%.
   set utilization_range {35.0 41.0}
   set macro_master fakeregfile_128x64
   set macro_count 8
@@ -46,6 +47,7 @@ if {$level == "vrf_slice"} {
     south {grant_* core_* ring_* scan_*}
   }
   set chains {0 core_clk 1 ring_clk}
+  set copies {}
 } elseif {$level == "skive_vrf"} {
   set utilization_range {0.0 100.0}
   set macro_master vrf_slice
@@ -60,6 +62,7 @@ if {$level == "vrf_slice"} {
     east {refill_out_*}
   }
   set chains {0 core_clk 1 ring_clk}
+  set copies {{u_tags\.g_copy\\?\[(\d+)\\?\]\.} 3}
 } else {
   puts "FAIL unknown level $level"
   exit 1
@@ -368,6 +371,31 @@ if {$chained != $scan_flops} {
   fail "scan: $chained of $scan_flops scan flops are on a chain"
 } else {
   pass "scan: all $scan_flops scan flops are on a chain"
+}
+
+# Register copies that synthesis must keep apart
+set copy_pattern ""
+set copy_count 0
+if {[llength $copies] == 2} {
+  lassign $copies copy_pattern copy_count
+}
+array set copy_flops {}
+foreach inst [$block getInsts] {
+  if {$copy_count > 0 && [[$inst getMaster] isSequential] && [regexp "^$copy_pattern" [$inst getName] -> copy]} {
+    incr copy_flops($copy)
+  }
+}
+set counts {}
+for {set copy 0} {$copy < $copy_count} {incr copy} {
+  lappend counts [expr {[info exists copy_flops($copy)] ? $copy_flops($copy) : 0}]
+}
+if {$copy_count == 0} {
+  pass "copies: none at this level"
+} elseif {[llength [array names copy_flops]] != $copy_count || [lindex [lsort -integer $counts] 0] == 0 ||
+    [llength [lsort -unique $counts]] != 1} {
+  fail "copies: flops per copy are [join $counts {, }], expected $copy_count equal copies"
+} else {
+  pass "copies: $copy_count copies of [lindex $counts 0] flops"
 }
 
 if {$failures > 0} {
