@@ -99,6 +99,18 @@ Operand-cache tags
 ``OCACHE_ENTRIES`` slots, each a valid bit and a 9-bit tag, and a round-robin
 pointer. The loop and the tag comparison are written for up to 16 slots.
 
+Every queue entry keeps, for each source, a hit flag and the slot that holds
+its tag. At the start of each cycle the flags are brought up to date with the
+fills of the previous cycle (their tags, slots and valid bits, and the
+wakeups of that cycle that invalidate them), before the pick. Those
+registers are kept in three copies with equal contents: one beside each
+queue half, which feeds the hit compares of its 16 entries, and one in the
+tag array, which masks a slot whose fill was invalidated. The copies are
+kept apart in synthesis (``keep`` on their registers), and the floorplan
+check counts them in the placed top. With a single copy at the centre,
+each fill tag bit drove 96 comparators in both halves, and that net started
+the loop's worst path.
+
 Grant registers and the slice interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -338,17 +350,36 @@ each setting tried are in the run records.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``fb5000e``, the last change to ``rtl/`` (write
-data registered per bank pair). Coverage of lines and branches is checked
-at both levels in CI (``make bench``). A later RTL change needs a reason
-from a report, a review or a failing test. The one such reason known now is
-the select loop's setup margin, which is short of the 100 ps that the ECO
-needs.
+The RTL was frozen at commit ``fb5000e`` (write data registered per bank
+pair). Coverage of lines and branches is checked at both levels in CI
+(``make bench``). A later RTL change needs a reason from a report, a review
+or a failing test, and the bench, coverage and mutants must pass with every
+port's cycle behaviour unchanged. Changes since the freeze:
 
-The outline is fixed with it. It was derived in the runs recorded in
-``runs/2026-12-24-slice-route-2.rst``. After the freeze the slice was made
-13 um taller inside the same die, because its detailed route did not
-converge at 95.04 um (``runs/2026-12-24-slice-route-3.rst``):
+====================================== =====================================================
+change                                 reason
+====================================== =====================================================
+fill registers in three copies         the loop's worst placed path started at the single
+(tag array, see Operand-cache tags)    copy, which drove the hit compares of all 32 entries
+                                       (``runs/2026-12-25-top-route-3.rst``); about 24 ps
+                                       gained at placement
+                                       (``runs/2026-12-25-top-loop-copies.rst``)
+====================================== =====================================================
+
+A change that was tried and not kept, column-group copies of the crossbar
+selects, is recorded in ``runs/2026-12-25-slice-columns.rst``.
+
+The outline was to be fixed with the freeze, at the specification's 53%
+slice utilization: a slice of 106.0 x 84.24 um and a die of 465.856 x
+142.56 um. The slice does not route at that height on M2 to M5. Three
+attempts changed its write path and fences (``runs/2026-12-24-slice-route-2.rst``),
+one changed the crossbar's selects (``runs/2026-12-25-slice-columns.rst``),
+and the frozen RTL with today's flow settings did not converge in global
+routing after the clock tree. In every case the band above the macro row,
+which holds nearly all of the slice's logic, ran out of east-west tracks.
+The slice is therefore built 108.0 um tall, where it routes
+(``runs/2026-12-24-slice-route-3.rst``), and the die-area goals and the
+utilization stay open:
 
 ============================= =================================================
 item                          size
