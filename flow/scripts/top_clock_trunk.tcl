@@ -58,13 +58,14 @@ proc clock_buffer {name master x y input} {
 
 # Payload macros
 # Each macro gets a clock buffer of its own beside its clock pins, fed from
-# the input of the nearest buffer that drives registers of the tree, so the
-# macro is clocked near the registers that write it and read it. Hung on a
-# leaf's output instead, each pair 22 to 37 um away shared one long wire,
-# which the repair buffered, and the macros were clocked 190 ps after the
-# registers at FF. With the drivers it is 151 ps, because the nearest such
-# buffer of half 0's pair is a repair buffer behind a leaf; the hold repair
-# pads the payload write data for the rest.
+# the input of the nearest leaf buffer of the tree builder that drives
+# registers, so the macro is clocked near the registers that write it and
+# read it. Hung on a leaf's output instead, each pair 22 to 37 um away shared
+# one long wire, which the repair buffered, and the macros were clocked
+# 190 ps after the registers at FF. Buffers that the repair put on the tree's
+# wires are not taken: fed from one behind a leaf, half 0's pair was still
+# clocked 151 ps late, and the hold repair padded its write data with about
+# 1,600 buffers.
 set leaves [lsort -unique [ungated_leaf_buffers $port_net]]
 set payload_clock [$block findNet payload_clock]
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -78,12 +79,18 @@ foreach inst [lsort -unique $macros] {
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
+    if {![string match clkbuf* [$leaf getName]]} {
+      continue
+    }
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "payload clock: no leaf buffer of the tree builder drives registers"
   }
   set source_net [[$best findITerm A] getNet]
   set macro_net [clock_buffer payload_clock_driver_$index $driver_master $x $y $source_net]

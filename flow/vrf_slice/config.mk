@@ -96,5 +96,20 @@ export SKIVE_SDC = $(SKIVE_HOME)/constraints/vrf_slice_func.sdc
 # Flat timing of the whole block reads hold inside a slice a few ps worse
 # than the slice alone, so the slice keeps 8 ps.
 export HOLD_SLACK_MARGIN = 8
+
+# Margins for the routed wires
+# The routed slice missed setup by 31.6 ps and slew by up to 145 ps on the
+# writeback inputs' long wires from the north pins, which the repairs had
+# closed on placement and global-route estimates. The repairs therefore
+# keep 30 ps of setup and 20% of slew and capacitance in hand.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Leaf clusters
+# With the stock clusters one leaf net reached 67.5 ps of slew at a grant
+# register's clock pin at TT, against the 60 ps limit.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_REPORT_METRICS = 1
 
