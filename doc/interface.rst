@@ -253,6 +253,35 @@ row of its tag at the end of cycle ``t+2``. A micro-op selected in cycle
 slice name the same bank pair, which the wakeup rule forbids, the slice writes
 port 0 only and sets its sticky collision bit.
 
+Bank macros
+~~~~~~~~~~~
+
+Each bank pair of a slice is two ``fakeregfile_128x64`` macros, which share
+their enables and row pins. A needless read or register load changes no port
+but costs power, so the testbench checks these pins through the macros'
+simulation model, on the RTL and on the netlists. A *read* of a bank pair in
+cycle ``t`` is a granted source that needs a read, or a conflict fill, and the
+slice's grant input registers load it at the end of cycle ``t+1``.
+
+============ ======================================================================
+pin          value in functional mode, outside a core reset
+============ ======================================================================
+``ren_in``   1 in cycle ``t+2`` of every read of the bank pair, and 0 in every other cycle
+``raddr_in`` the row of that read, while ``ren_in`` is 1
+``wen_in``   1 in cycle ``t+1`` after a writeback to the bank pair in cycle ``t``, and 0 in
+             every other cycle
+``waddr_in`` the row of that writeback (port 0's when both ports name the bank pair)
+``wdata_in`` its data, bits 63 to 0 of the slice's 128 bits in the low-lane macro and bits
+             127 to 64 in the high-lane macro
+============ ======================================================================
+
+The write row and data registers of a bank pair load only at the end of a
+cycle in which a valid writeback names that bank pair. ``waddr_in`` and
+``wdata_in`` therefore change only at an edge after which ``wen_in`` is 1.
+During a core reset the write enables are held at 0, but the registers can
+still load from the writeback pins, and in shift mode ``scan_en`` opens their
+clock gates in every cycle.
+
 Refill bus
 ~~~~~~~~~~
 

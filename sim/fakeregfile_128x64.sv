@@ -1,3 +1,12 @@
+// Pin activity of every fakeregfile_128x64, counted for the testbench, which clears it each cycle
+package fakeregfile_128x64_activity;
+  bit          check_write_pins = 1'b0;
+  int unsigned reads [128] = '{default: 0};
+  int unsigned writes [128] = '{default: 0};
+  int unsigned idle_write_changes = 0;
+  string       idle_write_instance = "";
+endpackage
+
 // Simulation model of the kit's 128 x 64 register-file macro
 module fakeregfile_128x64 (
   input  logic        rclk,
@@ -12,6 +21,8 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
+  logic [70:0] write_pins;
+  logic        write_pins_held;
 
   // A read and a write of one row at one edge return the old data, because both use nonblocking updates.
   always_ff @(posedge rclk) begin
@@ -24,6 +35,27 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
     end
+  end
+
+  // Activity
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      fakeregfile_128x64_activity::reads[raddr_in]++;
+    end
+  end
+
+  // The write row and data come from registers that load only ahead of a write, so while the bench checks
+  // them they may change only in a cycle in which wen_in is 1.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      fakeregfile_128x64_activity::writes[waddr_in]++;
+    end else if (write_pins_held && fakeregfile_128x64_activity::check_write_pins
+                 && {waddr_in, wdata_in} != write_pins) begin
+      fakeregfile_128x64_activity::idle_write_changes++;
+      fakeregfile_128x64_activity::idle_write_instance = $sformatf("%m");
+    end
+    write_pins = {waddr_in, wdata_in};
+    write_pins_held = fakeregfile_128x64_activity::check_write_pins;
   end
 
 endmodule

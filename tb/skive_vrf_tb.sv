@@ -355,6 +355,17 @@ module skive_vrf_tb #(
   int           refill_min;
   int           refill_max;
 
+  // Bank macro pins, counted by the macro model
+  logic         bank_watch_last;
+  logic         slot_seen_valid [OCACHE_ENTRIES];
+  logic [8:0]   slot_seen_tag [OCACHE_ENTRIES];
+  int unsigned  conflict_fills_seen;
+  logic         read_plan_known [2];
+  logic [3:0]   read_plan_pairs [2];
+  logic [6:0]   read_plan_rows [2][4];
+  int           bank_read_count;
+  int           bank_write_count;
+
   // Input activity of the power run
   localparam int INPUT_BITS = 1954;
 
@@ -936,6 +947,112 @@ module skive_vrf_tb #(
     end
   endtask
 
+  // Bank pairs read for the select of the cycle that just ended: the sources of its grants that missed the
+  // cache as it stood in that cycle, and its conflict fills, which head the model's fill list.
+  task automatic plan_reads(output logic [3:0] pairs, output logic [6:0] rows [4]);
+    int   tag;
+    logic first;
+    logic hit;
+
+    pairs = '0;
+    for (int b = 0; b < 4; b++) begin
+      rows[b] = '0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (!model.grant_stage[h].valid) begin
+        continue;
+      end
+      for (int k = 0; k < 3; k++) begin
+        tag = int'(model.grant_stage[h].src_tag[k]);
+        first = model.grant_stage[h].src_valid[k];
+        for (int j = 0; j < k; j++) begin
+          if (model.grant_stage[h].src_valid[j] && int'(model.grant_stage[h].src_tag[j]) == tag) begin
+            first = 1'b0;
+          end
+        end
+        hit = 1'b0;
+        for (int i = 0; i < OCACHE_ENTRIES; i++) begin
+          if (slot_seen_valid[i] && int'(slot_seen_tag[i]) == tag) begin
+            hit = 1'b1;
+          end
+        end
+        if (first && !hit) begin
+          pairs[pair_of(tag)] = 1'b1;
+          rows[pair_of(tag)] = 7'(tag >> 2);
+        end
+      end
+    end
+    for (int f = 0; f < int'(model.conflict_fill_count - conflict_fills_seen); f++) begin
+      tag = int'(model.fill_tag[f]);
+      pairs[pair_of(tag)] = 1'b1;
+      rows[pair_of(tag)] = 7'(tag >> 2);
+    end
+  endtask
+
+  // A read reads both macros of its bank pair in all four slices two edges after its select, and a bank write
+  // of the model writes both macros of one slice. The macro model counts per row and not per macro, so a read
+  // or write on the right row of the wrong bank pair passes here.
+  task automatic watch_banks(input logic measure);
+    int unsigned expected_reads [128];
+    int unsigned expected_writes [128];
+    logic [3:0]  pairs;
+    logic [6:0]  rows [4];
+
+    if (measure && read_plan_known[1]) begin
+      expected_reads = '{default: 0};
+      for (int b = 0; b < 4; b++) begin
+        if (read_plan_pairs[1][b]) begin
+          expected_reads[read_plan_rows[1][b]] += 2 * SLICES;
+        end
+      end
+      for (int r = 0; r < 128; r++) begin
+        if (fakeregfile_128x64_activity::reads[r] != expected_reads[r]) begin
+          fail($sformatf("cycle %0d bank macro reads of row %0d: %0d, expected %0d", core_cycle - 1, r,
+                         fakeregfile_128x64_activity::reads[r], expected_reads[r]));
+        end
+        bank_read_count += int'(expected_reads[r]);
+      end
+    end
+
+    if (measure && bank_watch_last) begin
+      expected_writes = '{default: 0};
+      for (int i = 0; i < model.write_count; i++) begin
+        expected_writes[model.write_row[i]] += 2;
+      end
+      for (int r = 0; r < 128; r++) begin
+        if (fakeregfile_128x64_activity::writes[r] != expected_writes[r]) begin
+          fail($sformatf("cycle %0d bank macro writes of row %0d: %0d, expected %0d", core_cycle - 1, r,
+                         fakeregfile_128x64_activity::writes[r], expected_writes[r]));
+        end
+        bank_write_count += int'(expected_writes[r]);
+      end
+    end
+
+    if (fakeregfile_128x64_activity::idle_write_changes > 0) begin
+      fail($sformatf("cycle %0d write row or data of %0d bank macros changed without a write, last %s", core_cycle - 1,
+                     fakeregfile_128x64_activity::idle_write_changes, fakeregfile_128x64_activity::idle_write_instance));
+    end
+
+    plan_reads(pairs, rows);
+    read_plan_known[1] = read_plan_known[0];
+    read_plan_pairs[1] = read_plan_pairs[0];
+    read_plan_rows[1] = read_plan_rows[0];
+    read_plan_known[0] = measure && bank_watch_last;
+    read_plan_pairs[0] = pairs;
+    read_plan_rows[0] = rows;
+
+    conflict_fills_seen = model.conflict_fill_count;
+    for (int i = 0; i < OCACHE_ENTRIES; i++) begin
+      slot_seen_valid[i] = model.slot_valid[i];
+      slot_seen_tag[i] = model.slot_tag[i];
+    end
+    fakeregfile_128x64_activity::reads = '{default: 0};
+    fakeregfile_128x64_activity::writes = '{default: 0};
+    fakeregfile_128x64_activity::idle_write_changes = 0;
+    fakeregfile_128x64_activity::check_write_pins = measure;
+    bank_watch_last = measure;
+  endtask
+
   // The model takes an update at the third or fourth core edge after the ring edge, depending on the phase.
   task automatic forward_config();
     config_seen = 1'b0;
@@ -1223,6 +1340,7 @@ module skive_vrf_tb #(
       settled = core_cycle - unsettled_cycle > SETTLE_CYCLES;
       watch_select(settled && compare_core_enable && core_known);
       watch_refill(settled);
+      watch_banks(settled && compare_core_enable && core_known);
       forward_config();
       drive_writebacks();
       if (junk_inputs) begin
@@ -2487,6 +2605,62 @@ module skive_vrf_tb #(
     configure(CONFIG_DEFAULT);
   endtask
 
+  // A reuse fill in the wakeup's own cycle leaves its slot invalid, here as fill 0 or fill 1 of the cycle and with
+  // the wakeup on either port. The wakeup comes one cycle early on purpose: within the lanes' rules no read fills
+  // a tag in the cycle of its wakeup. For fill 1 the old reader reads 12 ahead of 9, in another bank pair.
+  // The rival keeps bank pair 2 busy in the next cycle, so a consumer that hits the stale slot reaches the
+  // lanes a cycle early, with the old value.
+  task automatic early_wakeup_fill(input int fill, input int port);
+    int     old_reader;
+    int     consumer;
+    int     rival;
+    longint start;
+    string  name;
+
+    name = $sformatf("fill %0d, wakeup port %0d", fill, port);
+    refresh(tag_of(9, 1));
+    refresh(tag_of(13, 1));
+    refresh(tag_of(10, 1));
+    refresh(tag_of(12, 1));
+    run(4);
+
+    // rival waits for 10
+    renew_tag(tag_of(10, 1));
+    rival = create_uop(3'b011, 13, 10, 0, 1, 1'b0, 0);
+    send(0, rival);
+    cycle();
+
+    // old reader of 9
+    if (fill == 0) begin
+      old_reader = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
+    end else begin
+      old_reader = create_uop(3'b011, 12, 9, 0, 1, 1'b0, 0);
+    end
+    send(0, old_reader);
+    start = core_cycle;
+    cycle();
+
+    // old reader granted, new value of 9 woken, consumer dispatched
+    check_rewrite = 1'b0;
+    renew_tag(tag_of(9, 1));
+    consumer = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
+    send(1, consumer);
+    wake(port, tag_of(9, 1), 1'b1);
+    wake(1 - port, tag_of(10, 1), 1'b1);
+    cycle();
+    if (model.fill_count <= fill || int'(model.fill_tag[fill]) != tag_of(9, 1)) begin
+      fail($sformatf("early wakeup, %s: the model made no fill %0d of tag %0d in cycle %0d", name, fill,
+                     tag_of(9, 1), start + 1));
+      stop_on_errors();
+    end
+
+    wait_idle();
+    check_rewrite = 1'b1;
+    expect_lane({"old reader with the early wakeup, ", name}, old_reader, start + 5);
+    expect_lane({"older rival, ", name}, rival, start + 6);
+    expect_lane({"consumer that must miss the invalid slot, ", name}, consumer, start + 7);
+  endtask
+
   task automatic test_directed();
     int     tag;
     int     old_reader;
@@ -2533,30 +2707,12 @@ module skive_vrf_tb #(
     expect_lane("old reader", old_reader, start + 5);
     expect_lane("consumer dispatched in the wakeup cycle", consumer, start + 7);
 
-    // A reuse fill in the wakeup's own cycle leaves its slot invalid. The wakeup comes one cycle early on purpose.
-    refresh(tag_of(9, 1));
-    refresh(tag_of(13, 1));
-    refresh(tag_of(10, 1));
-    run(4);
-    renew_tag(tag_of(10, 1));
-    rival = create_uop(3'b011, 13, 10, 0, 1, 1'b0, 0);
-    send(0, rival);
-    cycle();
-    old_reader = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
-    send(0, old_reader);
-    start = core_cycle;
-    cycle();
-    check_rewrite = 1'b0;
-    renew_tag(tag_of(9, 1));
-    consumer = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
-    send(1, consumer);
-    wake(0, tag_of(9, 1), 1'b1);
-    wake(1, tag_of(10, 1), 1'b1);
-    wait_idle();
-    check_rewrite = 1'b1;
-    expect_lane("old reader with the early wakeup", old_reader, start + 5);
-    expect_lane("older rival", rival, start + 6);
-    expect_lane("consumer that must miss the invalid slot", consumer, start + 7);
+    // reuse fill in the wakeup's own cycle
+    for (int fill = 0; fill < 2; fill++) begin
+      for (int port = 0; port < 2; port++) begin
+        early_wakeup_fill(fill, port);
+      end
+    end
 
     // Starvation of the younger pick by a stream of older picks on bank pair 0 (allowed in the base design)
     for (int i = 0; i < 16; i++) begin
@@ -2947,6 +3103,18 @@ module skive_vrf_tb #(
     refill_count = 0;
     refill_min = WATCHDOG_CYCLES;
     refill_max = 0;
+    bank_watch_last = 1'b0;
+    conflict_fills_seen = 0;
+    bank_read_count = 0;
+    bank_write_count = 0;
+    for (int i = 0; i < 2; i++) begin
+      read_plan_known[i] = 1'b0;
+      read_plan_pairs[i] = '0;
+    end
+    for (int i = 0; i < OCACHE_ENTRIES; i++) begin
+      slot_seen_valid[i] = 1'b0;
+      slot_seen_tag[i] = '0;
+    end
     override_slice = -1;
     override_tag = '0;
     refill_force = 1'b0;
@@ -3011,6 +3179,10 @@ module skive_vrf_tb #(
              model.conflict_fill_count, model.hit_count);
     $display("bench: %0d sources dispatched before their wakeup, %0d woken in their dispatch cycle, %0d woken while their offer stalled",
              waiting_source_count, early_wakeup_count, stalled_wakeup_count);
+    $display("bank macros: %0d reads and %0d writes checked", bank_read_count, bank_write_count);
+    if (bank_read_count == 0 || bank_write_count == 0) begin
+      fail("no bank macro read or write was checked");
+    end
     if (select_count > 0) begin
       $display("select to lane: %0d micro-ops measured, %0d to %0d cycles", select_count, select_min, select_max);
     end
