@@ -10,7 +10,7 @@ SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
 .PHONY: check lock bench early floorplan-check floorplan-check-fault model \
-	slice top xcheck late-capture scanshift flat-timing targets signoff clean
+	slice top xcheck late-capture scanshift flat-timing targets signoff eco-src clean
 
 # Landing checks: sources, bench, coverage and mutants at both levels, the
 # slice placed, its floorplan and scan targets, early sign-off at both levels
@@ -57,6 +57,10 @@ floorplan-check: $(SLICE_PLACED)
 floorplan-check-top:
 	CHECK_LEVEL=skive_vrf CHECK_ODB=$(TOP_PLACED) CHECK_CONFIG=flow/skive_vrf/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	FAULT_ODB=build/floorplan_top_fault.odb openroad -exit -no_init -no_splash tests/faults/merge_copy.tcl
+	! CHECK_LEVEL=skive_vrf CHECK_ODB=build/floorplan_top_fault.odb CHECK_CONFIG=flow/skive_vrf/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@echo "floorplan check failed on the top with a merged copy, as it must"
 
 # The check must fail on a slice with a turned macro and a cut scan link.
 floorplan-check-fault: $(SLICE_PLACED)
@@ -103,6 +107,19 @@ signoff: xcheck late-capture
 	$(MAKE) -C flow top-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k scanshift floorplan-check-top flat-timing targets
+
+# ECO revision sources: a copy of the base with the ECO patches applied, so
+# that the base RTL stays as it is
+ECO_SRC := build/eco/src
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb sim doc designs constraints signoff $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/model.patch
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/doc.patch
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/tb.patch
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,0 +1,59 @@
+--- a/model/skive_vrf_model.sv
++++ b/model/skive_vrf_model.sv
+@@ -106,6 +106,7 @@
+   int                      fill_pointer;
+   tag_t                    fill_tag [8];
+   int                      fill_count;
++  int                      younger_cancels;
+ 
+   grant_t                  grant_stage [2];
+   grant_t                  address_stage [2];
+@@ -364,6 +365,7 @@
+     logic [HALF_ENTRIES-1:0] filled [2];
+     pick_t                   pick [2];
+     logic                    proceed [2];
++    logic                    contested;
+     int                      order [2];
+     int                      best;
+     int                      h;
+@@ -393,9 +395,21 @@
+       order[0] = 1;
+     end
+     order[1] = 1 - order[0];
+-    proceed[order[0]] = pick[order[0]].present;
+-    proceed[order[1]] = pick[order[1]].present && dual_issue_enable
+-                        && (pick[order[1]].claim & pick[order[0]].claim) == '0;
++    contested = dual_issue_enable && (pick[order[1]].claim & pick[order[0]].claim) != '0;
++    if (contested && younger_cancels == 4) begin
++      proceed[order[0]] = 1'b0;
++      proceed[order[1]] = 1'b1;
++    end else begin
++      proceed[order[0]] = pick[order[0]].present;
++      proceed[order[1]] = pick[order[1]].present && dual_issue_enable && !contested;
++    end
++
++    // consecutive cancels of the younger pick, up to four
++    if (proceed[order[1]] && !pick[order[1]].self_conflict) begin
++      younger_cancels = 0;
++    end else if (contested && !proceed[order[1]]) begin
++      younger_cancels++;
++    end
+ 
+     // fill candidates: conflict fills, then reuse fills
+     fill_count = 0;
+@@ -518,6 +532,7 @@
+       slot_valid[i] = 1'b0;
+     end
+     fill_pointer = 0;
++    younger_cancels = 0;
+     refill_stage_valid = 1'b0;
+ 
+     expected_dispatch_ready = '0;
+@@ -649,6 +664,7 @@
+     hit_count = 0;
+     fill_pointer = 0;
+     fill_count = 0;
++    younger_cancels = 0;
+     write_count = 0;
+ 
+     for (int h = 0; h < 2; h++) begin
