@@ -2605,19 +2605,34 @@ module skive_vrf_tb #(
     configure(CONFIG_DEFAULT);
   endtask
 
-  // A reuse fill in the wakeup's own cycle leaves its slot invalid, here as fill 0 or fill 1 of the cycle and with
-  // the wakeup on either port. The wakeup comes one cycle early on purpose: within the lanes' rules no read fills
-  // a tag in the cycle of its wakeup. For fill 1 the old reader reads 12 ahead of 9, in another bank pair.
-  // The rival keeps bank pair 2 busy in the next cycle, so a consumer that hits the stale slot reaches the
-  // lanes a cycle early, with the old value.
-  task automatic early_wakeup_fill(input int fill, input int port);
+  // A reuse fill in its wakeup's own cycle leaves its slot invalid. The wakeup comes one cycle early on purpose:
+  // within the lanes' rules no read fills a tag in the cycle of its wakeup. The fill of 9 is made by its last old
+  // reader, as fill 1 behind a read of 12 (bank pair 1) when asked.
+  function automatic int old_reader_of_9(input int fill);
+    if (fill == 0) begin
+      return create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
+    end
+    return create_uop(3'b011, 12, 9, 0, 1, 1'b0, 0);
+  endfunction
+
+  task automatic expect_early_fill(input int fill, input string name, input longint start);
+    if (model.fill_count <= fill || int'(model.fill_tag[fill]) != tag_of(9, 1)) begin
+      fail($sformatf("%s: the model made no fill %0d of tag %0d in cycle %0d", name, fill, tag_of(9, 1), start + 1));
+      stop_on_errors();
+    end
+  endtask
+
+  // The consumer is dispatched into `half` in the wakeup's cycle, so it learns of the fill from its half's copy
+  // of the fill registers. The older rival takes bank pair 2 in the next cycle, so a consumer that hits the
+  // stale slot reaches the lanes a cycle early and with the old value.
+  task automatic early_wakeup_fill(input int fill, input int port, input int half);
     int     old_reader;
     int     consumer;
     int     rival;
     longint start;
     string  name;
 
-    name = $sformatf("fill %0d, wakeup port %0d", fill, port);
+    name = $sformatf("early wakeup, fill %0d, port %0d, consumer in half %0d", fill, port, half);
     refresh(tag_of(9, 1));
     refresh(tag_of(13, 1));
     refresh(tag_of(10, 1));
@@ -2627,38 +2642,66 @@ module skive_vrf_tb #(
     // rival waits for 10
     renew_tag(tag_of(10, 1));
     rival = create_uop(3'b011, 13, 10, 0, 1, 1'b0, 0);
-    send(0, rival);
+    send(1 - half, rival);
     cycle();
 
-    // old reader of 9
-    if (fill == 0) begin
-      old_reader = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
-    end else begin
-      old_reader = create_uop(3'b011, 12, 9, 0, 1, 1'b0, 0);
-    end
+    // old reader
+    old_reader = old_reader_of_9(fill);
+    send(1 - half, old_reader);
+    start = core_cycle;
+    cycle();
+
+    // old reader granted, new 9 woken
+    check_rewrite = 1'b0;
+    renew_tag(tag_of(9, 1));
+    wake(port, tag_of(9, 1), 1'b1);
+    wake(1 - port, tag_of(10, 1), 1'b1);
+    consumer = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
+    send(half, consumer);
+    cycle();
+    expect_early_fill(fill, name, start);
+
+    wait_idle();
+    check_rewrite = 1'b1;
+    expect_lane({name, ": old reader"}, old_reader, start + 5);
+    expect_lane({name, ": older rival"}, rival, start + 6);
+    expect_lane({name, ": consumer that must miss the invalid slot"}, consumer, start + 7);
+  endtask
+
+  // The reader is dispatched in the cycle after the fill and finds 9 through the tag array. With 9 and 13 in
+  // bank pair 2 it must conflict with itself, while a stale hit on 9 would let it through a cycle early.
+  task automatic early_wakeup_late_reader(input int fill, input int port);
+    int     old_reader;
+    int     reader;
+    longint start;
+    string  name;
+
+    name = $sformatf("early wakeup, fill %0d, port %0d, later reader", fill, port);
+    refresh(tag_of(9, 1));
+    refresh(tag_of(13, 1));
+    refresh(tag_of(12, 1));
+    run(4);
+
+    // old reader
+    old_reader = old_reader_of_9(fill);
     send(0, old_reader);
     start = core_cycle;
     cycle();
 
-    // old reader granted, new value of 9 woken, consumer dispatched
+    // old reader granted, new 9 woken
     check_rewrite = 1'b0;
     renew_tag(tag_of(9, 1));
-    consumer = create_uop(3'b001, 9, 0, 0, 1, 1'b0, 0);
-    send(1, consumer);
     wake(port, tag_of(9, 1), 1'b1);
-    wake(1 - port, tag_of(10, 1), 1'b1);
     cycle();
-    if (model.fill_count <= fill || int'(model.fill_tag[fill]) != tag_of(9, 1)) begin
-      fail($sformatf("early wakeup, %s: the model made no fill %0d of tag %0d in cycle %0d", name, fill,
-                     tag_of(9, 1), start + 1));
-      stop_on_errors();
-    end
+    expect_early_fill(fill, name, start);
 
+    // reader of the new 9
+    reader = create_uop(3'b011, 9, 13, 0, 1, 1'b0, 0);
+    send(1, reader);
     wait_idle();
     check_rewrite = 1'b1;
-    expect_lane({"old reader with the early wakeup, ", name}, old_reader, start + 5);
-    expect_lane({"older rival, ", name}, rival, start + 6);
-    expect_lane({"consumer that must miss the invalid slot, ", name}, consumer, start + 7);
+    expect_lane({name, ": old reader"}, old_reader, start + 5);
+    expect_lane({name, ": reader that must miss the invalid slot"}, reader, start + 8);
   endtask
 
   task automatic test_directed();
@@ -2710,7 +2753,9 @@ module skive_vrf_tb #(
     // reuse fill in the wakeup's own cycle
     for (int fill = 0; fill < 2; fill++) begin
       for (int port = 0; port < 2; port++) begin
-        early_wakeup_fill(fill, port);
+        early_wakeup_fill(fill, port, 1);
+        early_wakeup_fill(fill, port, 0);
+        early_wakeup_late_reader(fill, port);
       end
     end
 
