@@ -46,6 +46,30 @@ the new loop's gates at their smallest sizes (an ``AND4x1`` of 125 ps
 driving 12 fF on the worst path); those figures say little about the
 margin that sizing can reach, which is why the repaired figures decide.
 
+What the ECO takes
+------------------
+
+The ECO's patched RTL (``eco/rtl.patch``) was placed on the same floorplan
+as the base with the copies, this time on the 465.856 x 166.32 um die with
+views of the 108.0 um slice's tree database, and the same repair toward
+100 ps ran on both detailed placements:
+
+=========================== ============ ============
+endpoints                   base         ECO
+=========================== ============ ============
+``u_tags.slot_tag``         +91.5        +83.9
+``u_tags.slot_valid_q``     +94.4        +80.4
+``u_select.grant_*``        +81.9        +92.1
+``u_issue1``                +79.1        +75.7
+``u_issue0``                +77.7        +78.5
+worst                       +77.7        +75.7
+under the 100 ps margin     212          202
+=========================== ============ ============
+
+At placement the ECO costs the loop about 2 ps at its worst endpoint and up
+to 14 ps on the slot valid bits. The base on this die reaches 2.9 ps less
+than on the 142.56 um die above.
+
 Not done
 --------
 

@@ -15,23 +15,22 @@ blocks, and the south strip with the queue halves, the select and grant
 logic, the payload macros at the south edge and the refill bus from west to
 east.
 
-**Status: not signed off.** Both levels are routed, have a GDS and a
-recorded sign-off run. The slice's run is OPEN on setup (-31.6 ps), slew,
-clock skew and slew, and IR drop (1.27% against 1%)
-(`runs/2026-12-24-slice-signoff-2.rst`). The top was routed on slice views
-taken from the slice's global route, while the slice itself was being
-routed, so its sign-off finds the routed slice's LEF different from the one
-it was built with, and LVS does not trace. Its other misses are setup on
-the select loop (-61.5 ps), the static IR drop with bump feed points
-(19.99%), clock-pin slew and DRC markers on M4
-(`runs/2026-12-24-top-route-1.rst`). A second build of the top, on the routed slice's views and with a reworked
-supply mesh, reached its global route at -47.5 ps
-(`runs/2026-12-25-top-route-2.rst`). The third build moves the payload
-macros out of the select loop's way, places the strip at a density of 0.65
-and assigns layers by resistance in global routing; its global route meets
-setup after a short repair (+0.3 ps) and hold, with no overflow, and
-its detailed route had not finished when this was written
-(`runs/2026-12-25-top-route-3.rst`).
+**Status: not signed off.** The locked outline puts the slice at the
+specification's 53% utilization, 106.0 x 84.24 um, in a die of 465.856 x
+142.56 um. The slice does not route at that height on M2 to M5: the band
+above its macro row holds nearly all its logic and runs out of east-west
+tracks, also with the crossbar's selects copied per column group, which made
+it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
+106.0 x 108.0 um again, and both die-area goals are open. The slice is being
+rebuilt with channel-end M3 straps against its IR drop and with setup, slew
+and clock-cluster margins against its earlier sign-off misses; the last
+recorded runs are still those of 2026-12-24, slice OPEN
+(`runs/2026-12-24-slice-signoff-2.rst`) and top OPEN on slice views from
+the slice's global route (`runs/2026-12-24-top-route-1.rst`). The select
+loop's fill registers are now copied beside each queue half, which gained
+about 24 ps at placement (`runs/2026-12-25-top-loop-copies.rst`); the loop
+still has less than the 100 ps the ECO needs. The ECO's rule is written as
+patches in `eco/`; its revision is not yet built.
 The open items are listed in `signoff/pending` and below.
 
 ## Targets
@@ -43,16 +42,16 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -31.6 ps at SS (20 writeback endpoints), hold +1.4 ps; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-24-slice-signoff-2.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +80.6 ps after a repair toward 100 ps at placement (+56.3 ps without), not routed | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
 | SLVT | at most 25% of cells | slice 16.3% (placed); top 18.6% after the tree of the second build | `runs/index.rst` |
-| slice utilization | 53% | 37.7%, not met (routability, see `doc/plan.rst`) | `make floorplan-check` |
-| outline | about 3:1, slice channels at most 12 um | 465.9 x 166.3 um (2.8:1), 10.2 um channels | `doc/plan.rst` |
+| slice utilization | 53% | 37.7% placed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
+| outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 1.27% (VDD); top 19.99% (VDD) and 17.92% (VSS) fed at the bump points; neither met. Reworked top mesh: 1.81% (VDD) and 1.79% (VSS) in a probe on the first top's placement (estimate) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-mesh.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, LVS not traced (slice LEF mismatch); ASAP7 has no antenna rules | same |
-| coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels (two survivors, below) | `make bench` |
+| coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels; slice 30 of 30 and 20 of 20 control mutants caught; top 30 of 30 and 19 of 20 (one survivor, below) | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
 108.0 um slice (37.7%, both chains traced); the scan-shift simulation
@@ -101,6 +100,7 @@ Other targets:
 | `make flat-timing` | flat timing of the routed block in `sta`, both modes at SS and FF, and its fault case |
 | `make targets` | the specification's targets that sign-off does not judge (slice utilization, SLVT share, cell and macro count, loop margin, clock insertion across the levels, summed IR drop), and its fault case |
 | `make signoff` | both levels to GDS and every sign-off check (hours; not yet passing) |
+| `make eco-src` | the ECO revision's sources: a copy of the base with the patches in `eco/` applied |
 
 Tools: the machine's `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
@@ -108,36 +108,31 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 ## What is open
 
-* The third build of the top is to be routed and signed off. It reads
-  the routed slice's views, which no longer carry a port driver on the
-  clock pins (that driver put 87 ps into the slice latency, which is why
-  flat timing found the slice registers 86 ps before the top's), the
-  reworked supply mesh (`runs/2026-12-25-top-mesh.rst`), and a scan order
-  that keeps the slices' scan inputs on their synthesized drivers.
-* The select loop: the ECO needs 100 ps of margin. Three attempts missed it
-  (-61.5 ps routed; -47.5 ps and +0.3 ps at global route). With the loop
-  compact and its long nets on the low-resistance layers, its worst placed
-  path still has 24 cells (9 of them buffers), so the next step is a
-  restructuring of the loop in RTL (`runs/2026-12-25-top-route-3.rst`). The ECO revision waits
-  for it.
+* The outline: the locked 106.0 x 84.24 um slice does not route, so the
+  slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
+  53% utilization are missed (`runs/2026-12-25-slice-columns.rst`). One
+  attempt at the crossbar's selects was made this far; more of them need
+  to move logic out of the band above the macro row or cut its east-west
+  wires, not only the select trees.
+* The slice rebuild with the channel-end straps and the repair margins is
+  to be routed and signed off, and the top is then to be built on its
+  routed views. The top's recorded run is still the first build's.
+* The select loop: the ECO needs 100 ps of margin. Three layout attempts
+  missed it (-61.5 ps routed; -47.5 ps and +0.3 ps at global route). The
+  fill registers copied beside each queue half gained about 24 ps at
+  placement; the loop is not yet routed with them
+  (`runs/2026-12-25-top-loop-copies.rst`).
+* The ECO revision: the rule, its reference model and its interface text
+  are patches in `eco/`, applied by `make eco-src`; its bench cases, its
+  layout script and its sign-off are not done. The base bench's directed
+  case that expects the base rule fails on the ECO revision until the ECO
+  bench patch replaces that expectation.
 * The summed drop: the slice's 1.27% and the top's 1.81% (estimate) would
-  still exceed 3%. A probe traces the slice's drop to the short rails of the
-  channel rows and brings it to 0.50% with twelve M3 straps at the channel
-  ends (estimate, `runs/2026-12-25-slice-ir-probe.rst`); the slice has not
-  been built with them yet.
-* The slice's own misses: setup on the writeback inputs after routing,
-  slew on hold buffers of those inputs, clock-pin slew and port skew, and
-  IR drop. A repair after detailed routing that times changed nets from
-  their global routes estimated +15.2 ps and no slew miss before routing,
-  but its detailed route stopped on DRT-1231 on an untouched net and, run
-  again, did not converge (660 markers after eight iterations), so it is not
-  in the flow (`runs/2026-12-25-slice-route-repair.rst`).
-* DRC markers on M4 and M5 in the top's GDS, first seen near the payload
-  macros of half 1, not yet traced.
-* Two mutants survive at the ports because they are equivalent there: a bank
-  macro's read enable held at 1 (the macro reads more often, and the data is
-  used only after a valid read), and a bank pair's write register loading in
-  every cycle (its clock gate held open; the macro is written only on a
-  write enable).
-* The slice's utilization is 42.1% routed (37.7% placed) against the
-  specification's 53% (`make targets`).
+  exceed 3%. The slice now has the channel-end straps that a probe gave
+  0.50% with (`runs/2026-12-25-slice-ir-probe.rst`); not yet measured on a
+  routed slice.
+* DRC markers on M4 and M5 in the first top's GDS, near the payload macros
+  of half 1, not yet traced.
+* One control mutant survives at the top: the compare of a copied fill tag
+  with wakeup port 1's tag held at 0, because no bench case fills a slot in
+  the cycle of a port-1 wakeup of its tag.
