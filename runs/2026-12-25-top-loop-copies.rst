@@ -1,6 +1,6 @@
 skive_vrf: the fill registers copied beside each queue half
-==========================================================
 ===========================================================
+
 The third build's worst placed loop path began at the tag array's
 registers of the previous cycle's fills (``u_tags.last_fill_tag``), 24
 cells and about 150 um to ``u_tags.slot_tag``
