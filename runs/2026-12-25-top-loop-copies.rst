@@ -66,9 +66,13 @@ worst                       +77.7        +75.7
 under the 100 ps margin     212          202
 =========================== ============ ============
 
-At placement the ECO costs the loop about 2 ps at its worst endpoint and up
-to 14 ps on the slot valid bits. The base on this die reaches 2.9 ps less
-than on the 142.56 um die above.
+The ``u_issue`` rows include the wakeup inputs' paths into the entries'
+request flags, which start at the wakeup pins (590 ps into the cycle) and
+are not part of the loop; after the repair the worst path of both builds is
+such a path (``wakeup_preg`` to ``entry_request``). On the loop's own
+endpoints (tag array and grant registers) the base reaches +81.9 ps and the
+ECO +80.4 ps, so at placement the ECO costs the loop about 1.5 ps at its
+worst endpoint and up to 14 ps on the slot valid bits.
 
 Not done
 --------
