@@ -361,7 +361,7 @@ change                                 reason
 ====================================== =====================================================
 fill registers in three copies         the loop's worst placed path started at the single
 (tag array, see Operand-cache tags)    copy, which drove the hit compares of all 32 entries
-                                       (``runs/2026-12-25-top-route-3.rst``); about 24 ps
+                                       (``runs/2026-12-25-top-route-3.rst``); about 27 ps
                                        gained at placement
                                        (``runs/2026-12-25-top-loop-copies.rst``)
 ====================================== =====================================================

@@ -40,8 +40,10 @@ endpoints                   frozen, before  copies, before  frozen,      copies,
 Times are in ps. The repair with the frozen tag array stopped at +56.3 ps
 with 604 endpoints under the 100 ps margin (3,163 cells resized, 87
 buffers); with the copies it reached +80.6 ps with 126 under it (2,555
-resized, 103 buffers). So the copies give the loop about 24 ps at
-placement. Before any repair the copies read worse, because synthesis left
+resized, 103 buffers). On the loop's own endpoints (tag array and grant
+registers, without the wakeup port paths counted in the ``u_issue`` rows,
+see below) the worst went from +58.8 to +85.9 ps, so the copies give the
+loop about 27 ps at placement. Before any repair the copies read worse, because synthesis left
 the new loop's gates at their smallest sizes (an ``AND4x1`` of 125 ps
 driving 12 fF on the worst path); those figures say little about the
 margin that sizing can reach, which is why the repaired figures decide.

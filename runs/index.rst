@@ -58,8 +58,9 @@ top-cts-1 (4_cts views)    top       tree       -106.4           -2,471       -2
 slice-columns, frozen RTL   slice     placed     not read         not read     n/a       498      n/a    84.24 um, 52.2%; 22,470 synthesized
 slice-columns, copies       slice     placed     not read         not read     n/a       13,657   n/a    84.24 um, 57.1%; select copies per column group, not kept
 slice-columns, frozen RTL   slice     tree       +0.7             0            +1.5      6,836    n/a    84.24 um; global route stopped after 25 iterations
-top-loop-copies, frozen     top       placed     +56.3 (loop)     not read     n/a       n/a      n/a    repair toward 100 ps on the placement; 84.24 um slice views
-top-loop-copies, copies     top       placed     +80.6 (loop)     not read     n/a       n/a      n/a    fill registers in three copies; same floorplan
+top-loop-copies, frozen     top       placed     +58.8 (loop)     not read     n/a       n/a      n/a    repair toward 100 ps on the placement; 84.24 um slice views
+top-loop-copies, copies     top       placed     +85.9 (loop)     not read     n/a       n/a      n/a    fill registers in three copies; same floorplan
+top-loop-copies, ECO        top       placed     +80.4 (loop)     not read     n/a       n/a      n/a    ECO patch; base +81.9 on the 166.32 um die
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

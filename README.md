@@ -28,7 +28,7 @@ recorded runs are still those of 2026-12-24, slice OPEN
 (`runs/2026-12-24-slice-signoff-2.rst`) and top OPEN on slice views from
 the slice's global route (`runs/2026-12-24-top-route-1.rst`). The select
 loop's fill registers are now copied beside each queue half, which gained
-about 24 ps at placement (`runs/2026-12-25-top-loop-copies.rst`); the loop
+about 27 ps at placement (`runs/2026-12-25-top-loop-copies.rst`); the loop
 still has less than the 100 ps the ECO needs. The ECO's rule is written as
 patches in `eco/`; its revision is not yet built.
 The open items are listed in `signoff/pending` and below.
@@ -42,7 +42,7 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -31.6 ps at SS (20 writeback endpoints), hold +1.4 ps; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-24-slice-signoff-2.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +80.6 ps after a repair toward 100 ps at placement (+56.3 ps without), not routed | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), not routed | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
@@ -119,7 +119,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   routed views. The top's recorded run is still the first build's.
 * The select loop: the ECO needs 100 ps of margin. Three layout attempts
   missed it (-61.5 ps routed; -47.5 ps and +0.3 ps at global route). The
-  fill registers copied beside each queue half gained about 24 ps at
+  fill registers copied beside each queue half gained about 27 ps at
   placement; the loop is not yet routed with them
   (`runs/2026-12-25-top-loop-copies.rst`).
 * The ECO revision: the rule, its reference model and its interface text
