@@ -51,7 +51,7 @@ rests on the kit's typical-only views.
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 1.27% (VDD); top 19.99% (VDD) and 17.92% (VSS) fed at the bump points; neither met. Reworked top mesh: 1.81% (VDD) and 1.79% (VSS) in a probe on the first top's placement (estimate) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-mesh.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, LVS not traced (slice LEF mismatch); ASAP7 has no antenna rules | same |
-| coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels; slice 30 of 30 and 20 of 20 control mutants caught; top 30 of 30 and 19 of 20 (one survivor, below) | `make bench` |
+| coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
 108.0 um slice (37.7%, both chains traced); the scan-shift simulation
@@ -133,6 +133,3 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   routed slice.
 * DRC markers on M4 and M5 in the first top's GDS, near the payload macros
   of half 1, not yet traced.
-* One control mutant survives at the top: the compare of a copied fill tag
-  with wakeup port 1's tag held at 0, because no bench case fills a slot in
-  the cycle of a port-1 wakeup of its tag.
