@@ -61,6 +61,8 @@ slice-columns, frozen RTL   slice     tree       +0.7             0            +
 top-loop-copies, frozen     top       placed     +58.8 (loop)     not read     n/a       n/a      n/a    repair toward 100 ps on the placement; 84.24 um slice views
 top-loop-copies, copies     top       placed     +85.9 (loop)     not read     n/a       n/a      n/a    fill registers in three copies; same floorplan
 top-loop-copies, ECO        top       placed     +80.4 (loop)     not read     n/a       n/a      n/a    ECO patch; base +81.9 on the 166.32 um die
+top-route-4, probe          top       tree       +24.8            0            -15.2     n/a      n/a    505 hold buffers; copies, leaf-fed payload clocks
+top-route-4, probe          top       global     +1.6             0            +8.0      0        n/a    33,480; from -9.1 ps before repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
