@@ -42,7 +42,7 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -31.6 ps at SS (20 writeback endpoints), hold +1.4 ps; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-24-slice-signoff-2.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), not routed | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), and -9.1 ps before and +1.6 ps after the repair at global route in a scratch top (third build -12.1 and +0.3) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst`, `runs/2026-12-25-top-route-4.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
