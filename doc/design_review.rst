@@ -62,8 +62,9 @@ C4   An asynchronous reset pin released near an edge ends the      serious  The 
      reset one edge later than counted, and a refill in the first           pin rises; senders without a ready signal wait for the sixth.  of the release; bench ``late_core`` and
      allowed cycle was dropped.                                                                                                            ``late_ring`` (``make late-capture``), a late
                                                                                                                                            capture of each pin
-C5   The ECO's cancel count could pass four during a conflict fill serious  The ECO's count saturates at four and keeps the younger pick's not built yet; ECO bench case with a
-     of the younger pick and lose its priority.                             priority until a younger pick is granted.                      self-conflicting younger pick (*planned*)
+C5   The ECO's cancel count could pass four during a conflict fill serious  The ECO's count saturates at four and keeps the younger pick's ECO bench ``directed`` (``eco/tb.patch``): a
+     of the younger pick and lose its priority.                             priority until a younger pick is granted.                      self-conflicting younger pick, and four conflict
+                                                                                                                                           fills with the count at four
 ==== ============================================================= ======== ============================================================== ====================================================
 
 Third round

@@ -1,7 +1,17 @@
 --- a/tb/skive_vrf_tb.sv
 +++ b/tb/skive_vrf_tb.sv
-@@ -2605,6 +2605,219 @@
-     configure(CONFIG_DEFAULT);
+@@ -2633,6 +2633,9 @@
+     string  name;
+ 
+     name = $sformatf("early wakeup, fill %0d, port %0d, consumer in half %0d", fill, port, half);
++
++    // Each run cancels the consumer once, and from a count of four it would win bank pair 2 from the rival.
++    clear_cancel_count();
+     refresh(tag_of(9, 1));
+     refresh(tag_of(13, 1));
+     refresh(tag_of(10, 1));
+@@ -2704,6 +2707,220 @@
+     expect_lane({name, ": reader that must miss the invalid slot"}, reader, start + 8);
    endtask
  
 +  // Two picks without sources in one cycle both proceed, so the younger is granted and the cancel count clears.
@@ -170,7 +180,8 @@
 +    end
 +
 +    // A self-conflicting older pick loses to the younger one without a conflict fill, so it fills in cycle 2 and
-+    // is granted in cycle 3. Both wait for (3, 2), and 20, 24, 28 and 32 are on bank pair 2.
++    // is granted in cycle 3. Both wait for (3, 2), and 20, 24, 28 and 32 are on bank pair 2. The older's row 40
++    // and the younger's row 64 share no bit, so a stray read of row 40 also garbles the younger's operands.
 +    younger_contest("four cancels, then a lone grant", 0, 4, 0);
 +    refresh(tag_of(20, 2));
 +    refresh(tag_of(24, 2));
@@ -179,7 +190,7 @@
 +    run(4);
 +    renew_tag(tag_of(3, 2));
 +    older[0] = create_uop(3'b111, 20, 24, 3, 2, 1'b0, 0);
-+    younger = create_uop(3'b011, 28, 3, 0, 2, 1'b0, 0);
++    younger = create_uop(3'b011, 32, 3, 0, 2, 1'b0, 0);
 +    send(0, older[0]);
 +    run(2);
 +    send(1, younger);
@@ -191,7 +202,7 @@
 +    expect_lane("self-conflicting older pick", older[0], start + 7);
 +
 +    // hit on the winner's reuse fill
-+    probe = create_uop(3'b011, 28, 32, 0, 2, 1'b0, 0);
++    probe = create_uop(3'b011, 32, 28, 0, 2, 1'b0, 0);
 +    send(1, probe);
 +    start = core_cycle;
 +    wait_idle();
@@ -220,9 +231,9 @@
    task automatic test_directed();
      int     tag;
      int     old_reader;
-@@ -2676,7 +2889,9 @@
-     expect_lane("older rival", rival, start + 6);
-     expect_lane("consumer that must miss the invalid slot", consumer, start + 7);
+@@ -2759,7 +2976,9 @@
+       end
+     end
  
 -    // Starvation of the younger pick by a stream of older picks on bank pair 0 (allowed in the base design)
 +    // Younger pick behind a stream of older picks on bank pair 0. From a clear count it is cancelled four
@@ -231,7 +242,7 @@
      for (int i = 0; i < 16; i++) begin
        refresh(tag_of(4 * i, 0));
      end
-@@ -2693,10 +2908,13 @@
+@@ -2776,10 +2995,13 @@
      wake(0, tag_of(1, 0), 1'b1);
      start = core_cycle;
      wait_idle();
@@ -248,7 +259,7 @@
  
      // Three sources on one bank pair: two conflict fills, then the grant
      for (int i = 0; i < 3; i++) begin
-@@ -2772,6 +2990,7 @@
+@@ -2855,6 +3077,7 @@
      wait_idle();
  
      fill_sweep();

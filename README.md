@@ -122,11 +122,13 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   fill registers copied beside each queue half gained about 27 ps at
   placement; the loop is not yet routed with them
   (`runs/2026-12-25-top-loop-copies.rst`).
-* The ECO revision: the rule, its reference model and its interface text
-  are patches in `eco/`, applied by `make eco-src`; its bench cases, its
-  layout script and its sign-off are not done. The base bench's directed
-  case that expects the base rule fails on the ECO revision until the ECO
-  bench patch replaces that expectation.
+* The ECO revision: the rule, its reference model, its interface text and
+  its bench cases are patches in `eco/`, applied by `make eco-src`. On the
+  patched sources the bench passes (1,942 micro-ops per 1,000 cycles), with
+  100% lines and branches and no surviving mutant
+  (`signoff run signoff/skive_vrf-eco.toml --only lock,design,bench,coverage,mutants`).
+  Its layout script, its `[frozen]` table and its layout sign-off are not
+  done.
 * The summed drop: the slice's 1.27% and the top's 1.81% (estimate) would
   exceed 3%. The slice now has the channel-end straps that a probe gave
   0.50% with (`runs/2026-12-25-slice-ir-probe.rst`); not yet measured on a
