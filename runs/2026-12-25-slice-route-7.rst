@@ -52,10 +52,12 @@ route 6   18,327 7,170 7,047 1,334 672   496   \-    \-    \-    \-    \-
 route 7   21,201 8,818 8,626 1,916 856   539   353   339   177   121   94
 ========= ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
+Iterations 11 to 17 left 47, 28, 17, 22, 14, 12 and 13.
+
 The 94 markers of iteration 10 sit almost all in one 10 x 10 um spot in
 the middle of the band (x = 45 to 55 um, y = 70 to 80 um), end-of-line,
 spacing and short markers on M2 to M4 around the clock nets of the slot
 clock gates, which carry the tree's double-spacing rule, and the supply
-net. The iterations took 10 to 18 minutes each beside the other jobs. The
-route had not ended when this was written, so this build has no GDS,
-views or sign-off run yet.
+net. The first iterations took 10 to 18 minutes each beside the other
+jobs, the last ones two to three. The route had not ended when this was
+written, so this build has no GDS, views or sign-off run yet.
