@@ -52,7 +52,15 @@ route 6   18,327 7,170 7,047 1,334 672   496   \-    \-    \-    \-    \-
 route 7   21,201 8,818 8,626 1,916 856   539   353   339   177   121   94
 ========= ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Iterations 11 to 17 left 47, 28, 17, 22, 14, 12 and 13.
+Iterations 11 to 20 left 47, 28, 17, 22, 14, 12, 13, 8, 8 and 8. The
+eight of iteration 20 are five M3 spacing markers between signal wires and
+the supply's M3 via pads in the band (x = 35.7 to 51.9 um, y = 74 to 80 um),
+two M4 spacing markers at a read data pin of bank pair 1's low macro, and
+one M3 short beside a slot clock gate's net::
+
+   Metal Spacing M3 35.6970 79.6330 net:net6781 net:VDD
+   Metal Spacing M4 36.0200 35.4240 inst:g_bank\[1\].u_bank_pair.u_low.u_macro net:g_bank\[1\].u_bank_pair.u_low.read_data\[43\]
+   Short M3 28.2600 74.6230 net:net7975 net:clknet_0_u_operand_cache.g_slot\[4\].slot_clk
 
 The 94 markers of iteration 10 sit almost all in one 10 x 10 um spot in
 the middle of the band (x = 45 to 55 um, y = 70 to 80 um), end-of-line,

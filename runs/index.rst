@@ -65,7 +65,7 @@ top-route-4, probe          top       tree       +24.8            0            -
 top-route-4, probe          top       global     +1.6             0            +8.0      0        n/a    33,480; from -9.1 ps before repair
 slice-route-7, 108.0 um    slice     tree       +37.6            0            +8.0      n/a      n/a    1,065 hold buffers; M3 channel straps, margins
 slice-route-7, 108.0 um    slice     global     +40.7 (+5.2)     0            +8.0      0        n/a    21,699; re-read +5.2 ps and 33 slew misses
-slice-route-7, 108.0 um    slice     detailed   n/a              n/a          n/a       n/a      13     after iteration 17, not finished
+slice-route-7, 108.0 um    slice     detailed   n/a              n/a          n/a       n/a      8      after iteration 20, not finished
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
