@@ -50,6 +50,37 @@ if {[$block findNet slice_clock] != "NULL"} {
   source $::env(FLOW_SCRIPTS)/top_clock_trunk.tcl
 }
 
+# Long port nets
+# An input buffer whose net spans more than SKIVE_LONG_PORT_NET um gets the
+# strongest buffer of the kit, because the repairs judge its slew on
+# placement estimates and global routing puts such nets partly on M2 and M3.
+if {[info exists ::env(SKIVE_LONG_PORT_NET)]} {
+  set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set long_limit [expr {round($::env(SKIVE_LONG_PORT_NET) * [$block getDbUnitsPerMicron])}]
+  set strengthened 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match "input*" [$buffer getName]]} {
+        continue
+      }
+      set net [[$buffer findITerm Y] getNet]
+      if {$net == "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] > $long_limit} {
+        $buffer swapMaster $strong_buffer
+        incr strengthened
+      }
+    }
+  }
+  utl::info FLW 919 "long port nets: $strengthened input buffers swapped for [$strong_buffer getName]"
+}
+
 set ::clock_tree_built 1
 source $::env(SKIVE_SDC)
 estimate_parasitics -placement

@@ -61,6 +61,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_channels.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn_trim.tcl
 
 # The M5 straps are the slice's supply pins. The pin plan reads the same
 # figures to keep M5 signal pins clear of them.
@@ -73,6 +74,7 @@ export SLICE_STRAP_OFFSET = 1.35
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/slice_fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_repair.tcl
 
 # Placement
 # Low enough that the placer spreads the crossbar over the whole band above
@@ -106,10 +108,28 @@ export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Long port nets
+# The high lane's writeback data runs about 100 um from an input buffer at a
+# north pin to the write steering under the macros. The repairs left it on a
+# BUFx2, and on global routes its slew read up to 495.7 ps
+# (runs/2026-12-25-slice-route-7.rst). After the tree, input buffers of nets
+# longer than 80 um get the kit's strongest buffer. Splitting such wires
+# with buffers instead made the paths so fast that the global-route hold
+# repair of the writeback registers overflowed the band.
+export SKIVE_LONG_PORT_NET = 80
+
 # Leaf clusters
 # With the stock clusters one leaf net reached 67.5 ps of slew at a grant
 # register's clock pin at TT, against the 60 ps limit.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_REPORT_METRICS = 1
+
+# Detailed route
+# Route 7 was down to eight markers after iteration 18 and then spent its
+# stubborn-tile iterations, about ten minutes each, without a change. The
+# router stops after iteration 24 here, and the markers it leaves are
+# cleared by rerouting their nets (flow/scripts/slice_route_cleanup.tcl).
+export DETAILED_ROUTE_END_ITERATION = 24
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_cleanup.tcl
 

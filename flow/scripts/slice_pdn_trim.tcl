@@ -1,0 +1,73 @@
+# Channel-end straps cut back to the macro row
+# pdngen runs the channel-end M3 straps over the full core height. They are
+# only needed between the full rows under and over the macro row, and above
+# it their via pads to every M2 rail (1,298 of them) take M3 tracks in the
+# crossbar band, the most crowded part of the slice. Each strap therefore
+# ends four rows above the macros' halo, and its vias above that are removed.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m3 [[[ord::get_db] getTech] findLayer M3]
+
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+if {$macro_top == 0} {
+  error "no bank macro found"
+}
+set strap_top [expr {$macro_top + round(($::env(MACRO_ROWS_HALO_Y) + 4 * 0.27) * $dbu)}]
+
+set trimmed 0
+set vias_removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set straps {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] != $m3} {
+        continue
+      }
+      if {[$box getDX] > round(0.02 * $dbu) || [$box yMax] <= $strap_top} {
+        continue
+      }
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box getWireShapeType]]
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 shape
+      odb::dbSBox_create $swire $m3 $x0 $y0 $x1 $strap_top $shape
+    }
+    if {[llength $straps] == 0} {
+      continue
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via == "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "M3" || [$box yMin] < $strap_top} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach strap $straps {
+        if {$x >= [lindex $strap 0] && $x <= [lindex $strap 2]} {
+          odb::dbSBox_destroy $box
+          incr vias_removed
+          break
+        }
+      }
+    }
+  }
+}
+if {$trimmed == 0} {
+  error "no channel-end strap found above the macro row"
+}
+utl::info FLW 918 [format "channel-end straps: %d cut back to y = %.3f um, %d vias removed" \
+  $trimmed [expr {$strap_top / double($dbu)}] $vias_removed]
