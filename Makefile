@@ -10,7 +10,7 @@ SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
 .PHONY: check lock bench early floorplan-check floorplan-check-fault model \
-	slice top xcheck late-capture scanshift flat-timing targets signoff eco-src clean
+	slice top xcheck late-capture scanshift flat-timing targets signoff eco-src eco-count clean
 
 # Landing checks: sources, bench, coverage and mutants at both levels, the
 # slice placed, its floorplan and scan targets, early sign-off at both levels
@@ -120,6 +120,19 @@ eco-src:
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/model.patch
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/doc.patch
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/tb.patch
+
+# ECO size and frozen cells against the routed base, and the check's fault
+# case: 301 cells of the ECO database moved by one site
+ECO_BASE_ODB := $(TOP_RESULTS)/6_final.odb
+ECO_ODB ?= build/eco/6_final.odb
+
+eco-count:
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_ODB) openroad -exit -no_init -no_splash eco/eco_count.tcl
+	FAULT_SOURCE=$(ECO_ODB) FAULT_ODB=build/eco/fault_too_many.odb \
+	  openroad -exit -no_init -no_splash tests/faults/eco_too_many.tcl
+	! ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=build/eco/fault_too_many.odb \
+	  openroad -exit -no_init -no_splash eco/eco_count.tcl
+	@echo "ECO count failed on 301 moved cells, as it must"
 
 clean:
 	rm -rf build/flow build/signoff

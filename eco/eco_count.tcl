@@ -1,0 +1,200 @@
+# ECO size and frozen cells: top cells added, removed, moved and resized against the base
+
+proc fail {message} {
+  puts "ECO COUNT FAIL: $message"
+  exit 1
+}
+
+foreach name {ECO_BASE_ODB ECO_ODB} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+  if {![file exists $::env($name)]} {
+    fail "no file $::env($name)"
+  }
+}
+set limit 300
+
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE_ODB)
+set base [[$base_db getChip] getBlock]
+read_db $::env(ECO_ODB)
+set eco [ord::get_db_block]
+
+proc pins_of {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "POWER" && [$iterm getSigType] ne "GROUND"} {
+      lappend pins [[$iterm getMTerm] getName] [expr {$net == "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+
+# Added, removed, moved
+set added {}
+set removed 0
+set moved 0
+set resized 0
+foreach inst [$eco getInsts] {
+  if {[$base findInst [$inst getName]] == "NULL"} {
+    lappend added [$inst getName]
+  }
+}
+foreach inst [$base getInsts] {
+  set other [$eco findInst [$inst getName]]
+  if {$other == "NULL"} {
+    incr removed
+    continue
+  }
+  if {[$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne [[$other getMaster] getName]} {
+    incr resized
+  }
+}
+set total [expr {[llength $added] + $removed + $moved + $resized}]
+puts "cells added [llength $added], removed $removed, moved $moved, resized $resized: $total of at most $limit"
+
+set failures {}
+if {$total > $limit} {
+  lappend failures "cells added, removed, moved and resized: $total, above $limit"
+}
+
+# Slices
+foreach inst [$base getInsts] {
+  if {[[$inst getMaster] getName] ne "vrf_slice"} {
+    continue
+  }
+  set other [$eco findInst [$inst getName]]
+  if {$other == "NULL"} {
+    lappend failures "slice [$inst getName] is gone"
+    continue
+  }
+  if {[$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient] ||
+      [$inst getPlacementStatus] ne [$other getPlacementStatus]} {
+    lappend failures "slice [$inst getName] was moved"
+  }
+  if {[pins_of $inst] ne [pins_of $other]} {
+    lappend failures "slice [$inst getName] changed its pin connections"
+  }
+}
+
+# Clock tree
+# Every buffer and inverter on the way from a clock pin back to its port or
+# clock gate is frozen. Its output may gain only clock pins of new flops.
+proc clock_cells {block} {
+  set cells {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] != "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+        dict set cells [$inst getName] 1
+        set input [[$inst findITerm A] getNet]
+        if {$input != "NULL"} {
+          lappend nets $input
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set tree [clock_cells $base]
+set changed 0
+foreach name $tree {
+  set inst [$base findInst $name]
+  set other [$eco findInst $name]
+  if {$other == "NULL"} {
+    lappend failures "clock cell $name is gone"
+    incr changed
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [[$other getMaster] getName] ||
+      [$inst getLocation] ne [$other getLocation] || [$inst getOrient] ne [$other getOrient]} {
+    lappend failures "clock cell $name was moved or resized"
+    incr changed
+  }
+  set input [[$inst findITerm A] getNet]
+  set other_input [[$other findITerm A] getNet]
+  if {$input == "NULL" || $other_input == "NULL" || [$input getName] ne [$other_input getName]} {
+    lappend failures "clock cell $name changed its input"
+    incr changed
+  }
+  set output [[$inst findITerm Y] getNet]
+  set other_output [[$other findITerm Y] getNet]
+  if {$output == "NULL" || $other_output == "NULL" || [$output getName] ne [$other_output getName]} {
+    lappend failures "clock cell $name changed its output"
+    incr changed
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach iterm [$other_output getITerms] {
+    set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set index [lsearch -exact $loads $load]
+    if {$index >= 0} {
+      set loads [lreplace $loads $index $index]
+    } elseif {[lsearch -exact $added [[$iterm getInst] getName]] < 0 || [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend failures "clock net [$output getName] gained $load"
+      incr changed
+    }
+  }
+  foreach load $loads {
+    lappend failures "clock net [$output getName] lost $load"
+    incr changed
+  }
+}
+foreach name $added {
+  set inst [$eco findInst $name]
+  set clock [$inst findITerm CLK]
+  if {$clock == "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  if {$net == "NULL"} {
+    lappend failures "new flop $name has no clock"
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {[lsearch -exact $tree $driver] < 0} {
+    lappend failures "new flop $name is clocked from [$net getName], which no base clock buffer drives"
+  }
+}
+puts "clock tree: [llength $tree] buffers and inverters checked, $changed changes"
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "ECO COUNT FAIL: $failure"
+  }
+  exit 1
+}
+puts "ECO count passed"
