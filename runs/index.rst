@@ -66,6 +66,11 @@ top-route-4, probe          top       global     +1.6             0            +
 slice-route-7, 108.0 um    slice     tree       +37.6            0            +8.0      n/a      n/a    1,065 hold buffers; M3 channel straps, margins
 slice-route-7, 108.0 um    slice     global     +40.7 (+5.2)     0            +8.0      0        n/a    21,699; re-read +5.2 ps and 33 slew misses
 slice-route-7, 108.0 um    slice     detailed   n/a              n/a          n/a       n/a      8      after iteration 20, not finished
+slice-route-8, 50 um wires slice     tree       not read         not read     +8.0      n/a      n/a    1,375 nets split, +4.8% area; stopped
+slice-route-8, 80 um wires slice     global     not read         not read     -77.3     n/a      n/a    hold repair overflowed (GRT-0232)
+slice-route-8              slice     global     +3.8 (re-read)   0            -0.5      0        n/a    24,145; final design and timing repair
+slice-route-8              slice     routed     -30.0            -453.9       +1.0 (FF) 0        0      24,145; signed off OPEN
+slice-route-8, delay cells slice     global     +18.3 (re-read)  0            +7.9      0        n/a    23,381; hold on delay cells, not routed
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

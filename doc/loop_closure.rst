@@ -1,0 +1,75 @@
+Select loop closure
+===================
+
+The select loop is the top's one-cycle path from the queue's request flops
+back to the queue, the tag array and the grant registers. The plan asks for
+at least 100 ps of setup slack at SS after routing, because the ECO adds
+logic to it. It does not have that yet: the best routed figure is the first
+top's -61.5 ps, and the best figure of a later build is +1.6 ps after the
+repair at global route. This page follows the loop from its structure
+through the floorplan and the repairs to what is left, and is brought up to
+date with each build.
+
+Structure
+---------
+
+Each cycle starts from flops: the entries' request bits, the age matrix, and
+the fills of the previous cycle. Each entry first brings its cache hit flags
+up to date with those fills (a 9-bit tag compare for each source and fill),
+and forms its bank claims, its self conflict and its fill tags from them.
+In parallel each half picks its oldest requesting entry, and the pick
+selects that entry's precomputed terms through a 16-way multiplexer. The
+two picks' claims are then overlapped, the younger pick is granted or
+cancelled, and the outcome picks the fill order and updates the entries,
+the tag array and the grant registers.
+
+The worst placed path of the third build (``runs/2026-12-25-top-route-3.rst``)
+had 24 cells, 9 of them buffers, over about 150 um: a fill tag register,
+its buffer tree to 96 comparators, the compare, the claim, the pick
+multiplexer, the fill order and a fill tag register again.
+
+What was done, and what each step gave
+--------------------------------------
+
+========================================== ================================= =========================================
+change                                     figure                            run
+========================================== ================================= =========================================
+first build                                -61.5 ps routed                   ``runs/2026-12-24-top-route-1.rst``
+fill tags formed per entry ahead of the    -47.5 ps after repair at global   ``runs/2026-12-25-top-route-2.rst``
+pick, 80 ps repair margin after the tree   route
+payload macros 110 um out of the loop's    +18.4 ps after the tree, +0.3 ps  ``runs/2026-12-25-top-route-3.rst``
+way, density 0.65, resistance-aware        after repair at global route
+layer assignment
+fill registers in three copies, one        +85.9 ps against +58.8 ps on the  ``runs/2026-12-25-top-loop-copies.rst``
+beside each queue half                     loop's endpoints after a repair
+                                           toward 100 ps at placement
+the same, through the tree and global      +24.8 ps after the tree, -9.1 ps  ``runs/2026-12-25-top-route-4.rst``
+routing (scratch top)                      before and +1.6 ps after repair
+========================================== ================================= =========================================
+
+Figures before routing come from placement or global-route parasitics and
+are estimates. The slices in those builds were views of a slice that was not
+yet routed.
+
+The ECO
+-------
+
+On the same floorplan, the patched RTL placed with +80.4 ps on the loop's
+endpoints after the repair toward 100 ps, against +81.9 ps for the base, so
+the rule itself costs about 1.5 ps there (``runs/2026-12-25-top-loop-copies.rst``).
+The count of four is decoded from the counter's top bit, so one gate joins
+the grant decision.
+
+What is left
+------------
+
+About 11 ps of the loop go to the clock tree's skew and derate on its roughly
+500 ps insertion, and the first routed top read the loop up to 95 ps worse
+extracted than on placement estimates. The hit compare at the loop's start,
+the pick multiplexer and the grant decision are its own depth. The next
+step is to take the hit compare off the loop. A fill is always a source of
+one of the two picks, so each entry's sources can be compared with the
+picks' candidate tags in the pick's own cycle, and the next cycle only
+combines registered match bits with the registered fill choice. That costs
+a comparator for each entry source and candidate (about 380 of them), which
+has to be weighed against the cell target before it is built.
