@@ -88,7 +88,8 @@ estimate_parasitics -placement
 # The platform's *xp* pattern also bars the kit's delay cells. At the top,
 # where 577 refill inputs and the payload macros' 50 ps hold need delay,
 # buffers alone came to about 5,000 in tight clusters that overflowed
-# global routing, so the top frees the delay cells for hold repair.
+# global routing, and the slice needed about 1,780 for its pins and scan
+# inputs, so both levels free the delay cells for hold repair.
 if {[info exists ::env(SKIVE_HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
