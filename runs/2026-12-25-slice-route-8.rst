@@ -129,6 +129,7 @@ figure, at global route  route 8      with delay cells
 ======================== ============ =====================
 hold buffers, tree       1,327        649
 hold buffers, global     418 + 23     64
+hold cells in the DB     1,779        1,090 (850 delay cells)
 cells                    24,145       23,381
 setup, re-read           +3.8 ps      +18.3 ps
 hold, re-read            -0.5 ps      +7.9 ps
@@ -136,5 +137,6 @@ slew pins over, re-read  5            0
 overflow                 0            0
 ======================== ============ =====================
 
-The delay cells are now in the slice's flow (``SKIVE_HOLD_DELAY_CELLS``);
-the scratch build was not routed.
+The first two rows are the repairs' own counts, the third counts the
+database's cells named as hold buffers. The delay cells are now in the
+slice's flow (``SKIVE_HOLD_DELAY_CELLS``); the scratch build was not routed.

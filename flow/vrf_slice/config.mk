@@ -101,9 +101,9 @@ export HOLD_SLACK_MARGIN = 8
 
 # Hold repair on delay cells
 # The slice holds its inputs from 40 ps before the clock, and route 8 needed
-# about 1,780 hold buffers (602 on the pins, 769 on the scan inputs). With
-# the kit's delay cells freed for hold repair a scratch build needed 713 and
-# read 14.5 ps more setup at global route (runs/2026-12-25-slice-route-8.rst).
+# 1,779 hold cells (602 on the pins, 769 on the scan inputs). With the kit's
+# delay cells freed for hold repair a scratch build had 1,090 and read
+# 14.5 ps more setup at global route (runs/2026-12-25-slice-route-8.rst).
 export SKIVE_HOLD_DELAY_CELLS = 1
 
 # Margins for the routed wires
