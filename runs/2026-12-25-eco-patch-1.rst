@@ -64,9 +64,6 @@ site). Routing, timing and equivalence were not run.
 What follows
 ------------
 
-The next attempt maps the RTL's own signals of the change
-(``older_pick``, ``overlap``, ``granted``, ``conflict_fill`` and the fill
-choice of the lone pick) onto base nets by their signatures from an
-unmapped synthesis of the RTL, and re-drives only the few nets that the
-rule changes, so that nothing outside the changed terms is copied. The
-same self-check and the sign-off equivalence then judge it.
+The second attempt (``2026-12-25-eco-patch-2.rst``) writes the change as
+cells on the RTL's own signals and finds their base nets by signature, so
+that nothing outside the changed terms is copied.

@@ -31,8 +31,9 @@ still the first build's, OPEN on slice views from the slice's global route
 now copied beside each queue half, which gained about 27 ps at placement
 (`runs/2026-12-25-top-loop-copies.rst`); the loop still has less than the
 100 ps the ECO needs (`doc/loop_closure.rst`). The ECO's rule is written as
-patches in `eco/`; the first netlist patch for it was ten times too large
-(`runs/2026-12-25-eco-patch-1.rst`), so its revision is not yet built.
+patches in `eco/`; its netlist patch matches the patched RTL in simulation
+but misses timing by 382 ps on a scratch top
+(`runs/2026-12-25-eco-patch-2.rst`), so its revision is not yet built.
 The open items are listed in `signoff/pending` and below.
 
 ## Targets
@@ -137,10 +138,15 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   (`signoff run signoff/skive_vrf-eco.toml --only lock,design,bench,coverage,mutants`).
   The first netlist patch, from a comparison of the whole resynthesized
   netlist with the base, added 2,270 cells and failed its own check
-  (`runs/2026-12-25-eco-patch-1.rst`); `eco/eco_apply.tcl` (scan flops,
+  (`runs/2026-12-25-eco-patch-1.rst`). The second, written as cells on the
+  RTL's own signals (`eco/eco_points.txt`), adds 18 cells and removes one,
+  and matches the patched RTL's netlist on every compare point in random
+  simulation, but on a scratch top it misses setup by 382 ps, because the
+  base netlist has no late net to take the change at
+  (`runs/2026-12-25-eco-patch-2.rst`). `eco/eco_apply.tcl` (scan flops,
   clock leaf, scan link, ECO room) and `make eco-count` with its fault case
-  ran on a scratch top. The ECO database, its `[frozen]` table and its
-  layout sign-off are not done.
+  ran on that scratch top. The ECO on the real base, its `[frozen]` table
+  and its layout sign-off are not done.
 * The summed drop: the routed slice reads 0.57% on VDD and the reworked
   top mesh 1.81% in a probe (estimate), 2.38% together; the top is not yet
   routed with that mesh.
