@@ -8,8 +8,10 @@ interface document, and the floorplan is derived in the plan.
 Outline and pins
 ----------------
 
-The block is 465.9 x 155.5 um. Its pins are on the edge that faces their
-partner:
+The block is built 465.856 x 166.32 um, with each slice 106.0 x 108.0 um.
+The outline locked at RTL freeze (465.856 x 142.56 um, slices 106.0 x
+84.24 um) does not route and stays open (plan, Outline). Its pins are on the
+edge that faces their partner:
 
 =============== ======== =========================================================
 edge            layers   ports
@@ -47,8 +49,20 @@ refill in, out       590 ps, 530 ps
 ring ports           40% of the ring period (4 ns)
 ==================== ======================================
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized
-inside. ``ring_clk`` is asynchronous to ``core_clk``.
+Clocks and resets
+-----------------
+
+``core_clk`` (1.176 ns) enters at the south edge and ``ring_clk`` (10 ns) at
+the west edge, asynchronous to each other. Inside a slice ``core_clk`` reaches
+the registers at a mean of 257.7 ps at SS, 197.3 ps at TT and 163.9 ps at FF
+after the slice's clock pin (slice route 8, its timing views); the top's tree
+balances its own registers against that.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and
+synchronized inside. ``core_rst_n`` must stay low for at least 16
+``core_clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles;
+at power-up both are applied together with both clocks running. The edges
+at which each reset acts and ends are in the interface document.
 
 Test
 ----
@@ -68,9 +82,13 @@ earlier wakeup folded into ``dispatch_src_ready``. The block flags only a
 writeback collision (sticky bit on the ring). The configuration is changed
 only while the queue is empty.
 
-State of the views
-------------------
+Views
+-----
 
-No hand-off view is final yet. Both levels are placed, not routed, so there is
-no GDS, SPEF, routed netlist or block timing model. The run records in
-``runs/`` give the state of each level.
+``make signoff`` builds both levels to GDS. The slice's routed database,
+GDS and its abstract (LEF, and Liberty at SS, TT and FF, each written in a
+session of its own) exist for slice route 8, which is signed off OPEN with
+its misses listed in ``signoff/pending``. The top has no routed database on
+those views yet, so there is no block timing model, top SPEF or top GDS to
+hand over, and ``make handoff`` is not written. The ECO revision is not
+built. The run records in ``runs/`` give the state of each level.
