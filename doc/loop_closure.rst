@@ -45,11 +45,13 @@ beside each queue half                     loop's endpoints after a repair
                                            toward 100 ps at placement
 the same, through the tree and global      +24.8 ps after the tree, -9.1 ps  ``runs/2026-12-25-top-route-4.rst``
 routing (scratch top)                      before and +1.6 ps after repair
+the same, on the routed slice's views      +0.8 ps after repair at global    ``runs/2026-12-25-top-route-5.rst``
+(build 5)                                  route
 ========================================== ================================= =========================================
 
 Figures before routing come from placement or global-route parasitics and
-are estimates. The slices in those builds were views of a slice that was not
-yet routed.
+are estimates. The slices in the builds before build 5 were views of a slice
+that was not yet routed.
 
 The ECO
 -------

@@ -27,7 +27,8 @@ clock-pin slew, DRC, LVS and routing pass, and it still misses setup by
 30.0 ps on the writeback steering, slew on 14 pins and port skew on one
 register (`runs/2026-12-25-slice-route-8.rst`). The top's recorded run is
 still the first build's, OPEN on slice views from the slice's global route
-(`runs/2026-12-24-top-route-1.rst`). The select loop's fill registers are
+(`runs/2026-12-24-top-route-1.rst`); a top built on the routed slice's
+views reached global route (`runs/2026-12-25-top-route-5.rst`). The select loop's fill registers are
 now copied beside each queue half, which gained about 27 ps at placement
 (`runs/2026-12-25-top-loop-copies.rst`); the loop still has less than the
 100 ps the ECO needs (`doc/loop_closure.rst`). The ECO's rule is written as
@@ -45,7 +46,7 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -30.0 ps at SS (37 writeback endpoints), hold +1.0 ps at FF; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-25-slice-route-8.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), and -9.1 ps before and +1.6 ps after the repair at global route in a scratch top (third build -12.1 and +0.3) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst`, `runs/2026-12-25-top-route-4.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), and -9.1 ps before and +1.6 ps after the repair at global route in a scratch top (third build -12.1 and +0.3); +0.8 ps after the repair at global route of build 5, on the routed slice's views | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst`, `runs/2026-12-25-top-route-4.rst`, `runs/2026-12-25-top-route-5.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
