@@ -139,4 +139,20 @@ overflow                 0            0
 
 The first two rows are the repairs' own counts, the third counts the
 database's cells named as hold buffers. The delay cells are now in the
-slice's flow (``SKIVE_HOLD_DELAY_CELLS``); the scratch build was not routed.
+slice's flow (``SKIVE_HOLD_DELAY_CELLS``).
+
+The scratch build's detailed route (10 threads) went 17,674, 6,738, 6,548,
+801, 247, 108, 61 and 18 markers in its first eight iterations, faster than
+route 8, and then stayed at 4 to 8 until the stop after iteration 24. The
+four left were shorts of two bank macros' read data pins on M4 against the
+macros' supply and their own obstruction::
+
+   Short M4 35.8930 27.3120 net:g_bank\[1\].u_bank_pair.u_low.read_data\[43\] net:VSS
+   Short M4 61.5730 35.3760 inst:g_bank\[2\].u_bank_pair.u_low.u_macro net:g_bank\[2\].u_bank_pair.u_low.read_data\[56\]
+
+Route 7 left a marker at the same pin of ``g_bank[1]``. The cleanup removed
+the two nets' wires and routed them again, which left 6 markers; its second
+round had not ended at the landing, so this build has no routed database.
+Each cleanup round runs the router's full iteration count, about 20 minutes
+here. Access to these two pins of the low-lane macros needs a look at the
+pin shapes against the macro's M4 supply bars before the next route.
