@@ -70,7 +70,8 @@ slice-route-8, 50 um wires slice     tree       not read         not read     +8
 slice-route-8, 80 um wires slice     global     not read         not read     -77.3     n/a      n/a    hold repair overflowed (GRT-0232)
 slice-route-8              slice     global     +3.8 (re-read)   0            -0.5      0        n/a    24,145; final design and timing repair
 slice-route-8              slice     routed     -30.0            -453.9       +1.0 (FF) 0        0      24,145; signed off OPEN
-slice-route-8, delay cells slice     global     +18.3 (re-read)  0            +7.9      0        n/a    23,381; hold on delay cells, not routed
+slice-route-8, delay cells slice     global     +18.3 (re-read)  0            +7.9      0        n/a    23,381; hold on delay cells, route below
+slice-route-8, delay cells slice     detailed   n/a              n/a          n/a       n/a      4      after iteration 24; cleanup left 6, cut off
 top-route-5, route 8 view  top       tree       +5.8             0            -5.9      n/a      n/a    1,228 hold cells; payload write data
 top-route-5, route 8 view  top       global     +0.8 (re-read)   0            +7.4      0        n/a    33,672; loop +0.8 ps at the tag array
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
