@@ -315,6 +315,27 @@ slice's centre line. One M6 strap of each rail passes 0.27 um either side of
 that line. With one 1.6 um strap of each rail every 25.92 um on M8 and M9,
 the first routed top dropped 140 mV at the slices.
 
+Clock tree
+----------
+
+The top's tree builder sees only the top's registers and clock gates. The
+slices' clock pins and the payload macros are held off it and joined after
+it is built. Each payload macro gets a clock buffer of its own, fed from the
+input of the nearest register leaf, and the slices get a trunk from the clock
+port with delay buffers at its root, sized until the slices' registers see
+the same mean arrival at SS as the top's (build 10: 7 buffers, slices 5.7 ps
+early).
+
+Each queue entry has its own clock gate, and the tree builder places every
+gate at the centroid of its registers. The registers of all 16 entries of a
+half are spread over the same area, because the pick and the tag compare of
+every entry share one body of logic, so the 16 gates, the root buffers of
+their branches and the register leaves that feed them all met within a few
+micrometres. We therefore give the gates a 4 x 4 grid over the middle half
+of their registers before the tree is built, and move each gate there after
+it, with its branch's root buffer and any delay buffer that drives only that
+gate beside it (``runs/2026-12-26-top-route-8.rst``).
+
 Scan
 ----
 

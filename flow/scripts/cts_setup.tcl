@@ -32,6 +32,8 @@ if {[info exists ::env(SKIVE_SLICE_CLOCK)]} {
     }
   }
   utl::info FLW 920 "slice and macro clocks: $held clock pins held off the tree"
+  source $::env(FLOW_SCRIPTS)/top_gate_spread.tcl
+  set ::skive_gate_points [entry_gate_points $block]
   return
 }
 

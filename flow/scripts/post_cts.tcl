@@ -46,6 +46,10 @@ if {$macro_clock != "NULL"} {
   utl::info FLW 912 "macro clocks: $index macros fed from [$trunk getName]"
 }
 
+if {[info exists ::skive_gate_points]} {
+  move_entry_gates $block $::skive_gate_points
+}
+
 if {[$block findNet slice_clock] != "NULL"} {
   source $::env(FLOW_SCRIPTS)/top_clock_trunk.tcl
 }
