@@ -58,6 +58,10 @@ if {$markers > 0} {
         [expr {[$box xMax] - 48}] [$box yMax]
     }
   }
+  # Each round stops after eight iterations, so that a round that stalls
+  # hands its markers' nets to the next one instead of running to the
+  # flow's end iteration. The later value of a repeated option stands.
+  set round_args [concat $::all_args [list -droute_end_iter 8]]
   for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
     set removed 0
     foreach name $nets {
@@ -77,7 +81,7 @@ if {$markers > 0} {
     }
     utl::info FLW 922 "route cleanup round $round: wires of $removed nets removed"
     file delete $drc_report
-    if {[catch {detailed_route {*}$::all_args} message]} {
+    if {[catch {detailed_route {*}$round_args} message]} {
       utl::warn FLW 923 "route cleanup round $round stopped: $message"
       break
     }
