@@ -32,7 +32,7 @@ model:
 # Flow
 slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-route slice-final \
 slice-report slice-image top-synth top-floorplan top-place top-cts top-route top-final \
-top-report top-image:
+top-report top-image top-image-routed:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
 slice: slice-place

@@ -19,7 +19,7 @@ TOP_REPORTS := $(BUILD)/skive_vrf/reports/asap7/skive_vrf/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image \
 	slice-cts slice-route slice-final top-cts top-route top-final \
-	top-synth top-floorplan top-place top-report top-image clean-slice clean-top
+	top-synth top-floorplan top-place top-report top-image top-image-routed clean-slice clean-top
 
 # Slice
 slice-synth:
@@ -114,6 +114,10 @@ top-image:
 	$(TOP) run OR_ARGS=-gui PLACED=3_6_place_repair_timing \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/save_layout.tcl
 	convert $(TOP_REPORTS)/placed.png -resize 900x -colors 8 PNG8:$(TOP_REPORTS)/placed_small.png
+
+top-image-routed:
+	$(TOP) run OR_ARGS=-gui PLACED=6_final RUN_SCRIPT=$(ROOT)/flow/scripts/save_layout.tcl
+	convert $(TOP_REPORTS)/routed.png -resize 900x -colors 16 PNG8:$(TOP_REPORTS)/routed_small.png
 
 clean-slice:
 	rm -rf $(BUILD)/vrf_slice

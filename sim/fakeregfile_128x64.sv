@@ -1,4 +1,7 @@
-// Pin activity of every fakeregfile_128x64, counted for the testbench, which clears it each cycle
+// Pin activity of every fakeregfile_128x64, counted for the testbench, which clears it each cycle.
+// The scan-shift simulation runs on Icarus, which takes neither the package nor its use from a
+// module, and reads no activity, so it leaves them out (SKIVE_NO_MACRO_ACTIVITY).
+`ifndef SKIVE_NO_MACRO_ACTIVITY
 package fakeregfile_128x64_activity;
   bit          check_write_pins = 1'b0;
   int unsigned reads [128] = '{default: 0};
@@ -6,6 +9,7 @@ package fakeregfile_128x64_activity;
   int unsigned idle_write_changes = 0;
   string       idle_write_instance = "";
 endpackage
+`endif
 
 // Simulation model of the kit's 128 x 64 register-file macro
 module fakeregfile_128x64 (
@@ -37,6 +41,7 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifndef SKIVE_NO_MACRO_ACTIVITY
   // Activity
   always @(posedge rclk) begin
     if (ren_in) begin
@@ -57,5 +62,6 @@ module fakeregfile_128x64 (
     write_pins = {waddr_in, wdata_in};
     write_pins_held = fakeregfile_128x64_activity::check_write_pins;
   end
+`endif
 
 endmodule

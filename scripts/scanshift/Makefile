@@ -69,7 +69,7 @@ KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 # The kit's "sorry: ifnone" messages come from specify blocks, which Icarus
 # ignores, so they stay in the compile log.
 define compile
-iverilog -g2012 -DLEVEL=$(LEVEL) -Pscan_shift_tb.CHAINS=$(CHAINS) -s scan_shift_tb \
+iverilog -g2012 -DLEVEL=$(LEVEL) -DSKIVE_NO_MACRO_ACTIVITY -Pscan_shift_tb.CHAINS=$(CHAINS) -s scan_shift_tb \
   -o $(1)/scan.vvp $(CURDIR)/scan_shift_tb.sv $(2) $(MACRO_MODELS) $(KIT_MODELS) 2> $(1)/compile.log \
   || { grep -v 'sorry: ifnone' $(1)/compile.log; echo "scanshift: FAIL (no elaboration)"; exit 1; }
 endef
