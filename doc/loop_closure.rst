@@ -5,8 +5,9 @@ The select loop is the top's one-cycle path from the queue's request flops
 back to the queue, the tag array and the grant registers. The plan asks for
 at least 100 ps of setup slack at SS after routing, because the ECO adds
 logic to it. It does not have that yet: the best routed figure is the first
-top's -61.5 ps, and the best figure of a later build is +1.6 ps after the
-repair at global route. This page follows the loop from its structure
+top's -61.5 ps, and build 10, the first routed top with the fill registers
+copied and on the routed slice's views, reads -109.3 ps although it had
++0.01 ps after the repair at global route. This page follows the loop from its structure
 through the floorplan and the repairs to what is left, and is brought up to
 date with each build.
 
@@ -47,6 +48,8 @@ the same, through the tree and global      +24.8 ps after the tree, -9.1 ps  ``r
 routing (scratch top)                      before and +1.6 ps after repair
 the same, on the routed slice's views      +0.8 ps after repair at global    ``runs/2026-12-25-top-route-5.rst``
 (build 5)                                  route
+density 0.55, entry clock gates spread     +0.01 ps after repair at global   ``runs/2026-12-26-top-route-8.rst``
+(build 10)                                 route, -109.3 ps routed
 ========================================== ================================= =========================================
 
 Figures before routing come from placement or global-route parasitics and
@@ -77,7 +80,11 @@ What is left
 
 About 11 ps of the loop go to the clock tree's skew and derate on its roughly
 500 ps insertion, and the first routed top read the loop up to 95 ps worse
-extracted than on placement estimates. The hit compare at the loop's start,
+extracted than on placement estimates. Build 10 lost 109 ps between the
+global-route repair and sign-off. Its worst routed path starts at a copy of
+the fill tag register, whose buffer ``place12997`` drives 42 comparators
+over 67.6 fF, and the wire from it to the next buffer of that tree alone
+adds about 150 ps, with the rest of the path as before. The hit compare at the loop's start,
 the pick multiplexer and the grant decision are its own depth. The next
 step is to take the hit compare off the loop. A fill is always a source of
 one of the two picks, so each entry's sources can be compared with the

@@ -85,7 +85,8 @@ top-route-7, build 7       top       detailed   n/a              n/a          n/
 top-route-7, build 8       top       global     +0.13            0            +8.0      0        n/a    34,416; no BUFx24 in the tree
 top-route-7, build 8       top       detailed   n/a              n/a          n/a       n/a      663    after iteration 5; not kept
 top-route-8, build 10      top       global     +0.01            0            +8.0      0        n/a    33,981; entry gates spread on a grid
-top-route-8, build 10      top       detailed   n/a              n/a          n/a       n/a      25     after iteration 13; running
+top-route-8, build 10      top       detailed   n/a              n/a          n/a       n/a      0      after iteration 21 (25 after 12)
+top-route-8, build 10      top       routed     -109.3           -17,250      -1.5 (FF) 0        0      33,981; sign-off FAIL on a stale row
 top-route-8, M2 reserve    top       global     +0.09            0            +8.0      0        n/a    queue halves M2 0.5, M3 0.4; not routed
 slice-route-repair-3       slice     routed     -135.8           not read     -7.5      n/a      2      repair on routed wires; from -8.9 ps
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================

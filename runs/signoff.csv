@@ -8,19 +8,19 @@ skive_vrf,bench_select_to_lane_cycles_min,4
 skive_vrf,bench_uops_per_kcycle,1942
 skive_vrf,bench_window_end_ns,4588
 skive_vrf,bench_window_start_ns,1060
-skive_vrf,cell_area_um2,4719.08
+skive_vrf,cell_area_um2,4874.74
 skive_vrf,core_area_um2,76111.8
 skive_vrf,die_area_um2,77481.2
 skive_vrf,excepted_endpoints,24
 skive_vrf,exceptions,10
-skive_vrf,hold_slack_ns,0.001815
+skive_vrf,hold_slack_ns,-0.001544
 skive_vrf,max_delays_ns,1.176
 skive_vrf,period_ns,1.176
-skive_vrf,power_mw,319.337
-skive_vrf,setup_slack_ns,-0.06154
-skive_vrf,synth_cells,24122
-skive_vrf,timed_endpoints,28436
-skive_vrf,wire_length_um,572488
+skive_vrf,power_mw,319.113
+skive_vrf,setup_slack_ns,-0.10928
+skive_vrf,synth_cells,26848
+skive_vrf,timed_endpoints,28820
+skive_vrf,wire_length_um,621590
 vrf_slice,bench_alternating_uops_per_kcycle,1284
 vrf_slice,bench_cycles,4080
 vrf_slice,bench_refill_cycles_max,2

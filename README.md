@@ -8,12 +8,12 @@ out-of-order long-vector processor. It holds 64 physical vector registers of
 after selection. It is built in ASAP7 at 850 MHz as a top level (`skive_vrf`)
 with four hardened slices (`vrf_slice`) and 36 SRAM macros.
 
-![routed top](runs/2026-12-24-top-routed.png)
+![routed top](runs/2026-12-26-top-routed-10.png)
 
-The routed top (465.9 x 166.3 um): the four slices along the north edge as
-blocks, and the south strip with the queue halves, the select and grant
-logic, the payload macros at the south edge and the refill bus from west to
-east.
+The routed top of build 10 (465.9 x 166.3 um): the four slices along the
+north edge as blocks, and the south strip with its signal wires, densest in
+the two queue halves and the select logic between them, with the payload
+macros at the south edge and the refill bus from west to east.
 
 **Status: not signed off.** The locked outline puts the slice at the
 specification's 53% utilization, 106.0 x 84.24 um, in a die of 465.856 x
@@ -25,22 +25,27 @@ it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
 route (route 9 of 2026-12-26, hold repaired with the kit's delay cells) is
 signed off OPEN: its static drop (0.57%), clock checks, DRC, LVS and routing
 pass, and it still misses setup by 18.3 ps on the writeback steering and
-slew on one pin by 4.6 ps (`runs/2026-12-26-slice-route-9.rst`). The top's recorded run is
-still the first build's, OPEN on slice views from the slice's global route
-(`runs/2026-12-24-top-route-1.rst`). Tops built on the routed slice's views
-reach global route without overflow, but their detailed routes have not
-converged: at a placement density of 0.65 in the packed queue halves
-(`runs/2026-12-26-top-route-6.rst`), and at 0.55 in one spot of queue half 0
-(84 markers after iteration 12), where the entry clock gates, their root
-buffers and the register tree's delay buffers meet the queue's densest
-logic (`runs/2026-12-26-top-route-7.rst`). The select loop's fill registers
-are now copied beside each queue half, which gained about 27 ps at placement
-(`runs/2026-12-25-top-loop-copies.rst`); the loop still has less than the
-100 ps the ECO needs (`doc/loop_closure.rst`). The ECO's rule is written as
-patches in `eco/`. Its 17-cell netlist patch needs the pick roles kept as
-nets, which the base RTL now does, and it costs the loop about 48 ps on a
-scratch top (`runs/2026-12-26-eco-patch-3.rst`); it is not yet taken on a
-routed base.
+slew on one pin by 4.6 ps (`runs/2026-12-26-slice-route-9.rst`). The top
+is now routed on the routed slice's views (build 10,
+`runs/2026-12-26-top-route-8.rst`). The tree builder had gathered the 16
+entry clock gates of each queue half in one spot, where earlier detailed
+routes stalled; the gates are now spread over their registers, and the
+detailed route ended with no marker. Its recorded sign-off run reads SIGNOFF
+FAIL only because the pending row of the top's drop was still listed, while
+the drop itself passed. It passes equivalence, the RTL check, macros,
+routing, power (319 mW) and the static drop (1.43% on VDD, 1.49% on VSS,
+from a second run of power and drop once the slice's own run was complete),
+and misses
+setup by 109.3 ps on the select loop, slew on 248 pins, clock-pin slew on
+two refill registers, hold by 1.5 ps at FF on one scan input, a port buffer
+at each of the 4,200 north ports, DRC in M4 rules inside queue half 0, and
+LVS, which is not traced because the slice is drawn unlike its library. The
+loop read +0.01 ps after the global-route repair, so the routed wires cost
+it about 110 ps, and it is still far from the 100 ps the ECO needs
+(`doc/loop_closure.rst`). The ECO's rule is written as patches in `eco/`.
+Its 17-cell netlist patch costs the loop about 48 ps on a scratch top
+(`runs/2026-12-26-eco-patch-3.rst`); it is not yet taken on the routed
+base.
 The open items are listed in `signoff/pending` and below.
 
 ## Targets
@@ -51,27 +56,30 @@ rests on the kit's typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -18.3 ps at SS (20 writeback endpoints), hold +3.6 ps at FF; top, sign-off on the slice's views: setup -61.5 ps at SS (186 endpoints, select loop), hold met; flat: hold -46.6 ps at SS on the dispatch inputs | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-24-top-route-1.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: -61.5 ps routed (flat timing and sign-off agree); second build -47.5 ps and third build +0.3 ps after repair at global route; with the fill registers copied, +85.9 ps on the loop's endpoints after a repair toward 100 ps at placement (+58.8 ps without), and -9.1 ps before and +1.6 ps after the repair at global route in a scratch top (third build -12.1 and +0.3); +0.8 ps after the repair at global route of build 5, on the routed slice's views, and +0.35 ps for build 7 at density 0.55; the ECO's netlist patch takes about 48 ps (placement parasitics, scratch top) | `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-route-2.rst`, `runs/2026-12-25-top-route-3.rst`, `runs/2026-12-25-top-loop-copies.rst`, `runs/2026-12-25-top-route-4.rst`, `runs/2026-12-25-top-route-5.rst`, `runs/2026-12-26-top-route-6.rst`, `runs/2026-12-26-eco-patch-3.rst` |
+| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -18.3 ps at SS (20 writeback endpoints), hold +3.6 ps at FF; top, sign-off of build 10: setup -109.3 ps at SS (322 endpoints, select loop), hold -1.5 ps at FF on one scan input; flat (build 10 with the routed slices): setup -109.3 ps at SS, hold +9.8 ps at SS and -0.4 ps at FF | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: build 10 routed at -109.3 ps (flat timing and sign-off agree) from +0.01 ps after the repair at global route; the first top routed at -61.5 ps; the ECO's netlist patch takes about 48 ps more (placement parasitics, scratch top); every attempt is in `doc/loop_closure.rst` | `runs/2026-12-26-top-route-8.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-26-eco-patch-3.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
-| cells | about 113,000 with 36 macros | about 114,000 synthesized (4 x 22,462 slice + 24,122 top), 36 macros | `runs/signoff.csv` |
-| SLVT | at most 25% of cells | slice 16.3% (placed); top 18.6% after the tree of the second build | `runs/index.rst` |
+| cells | about 113,000 with 36 macros | 127,505 routed (4 x 23,381 slice + 33,981 top, without fill, decap and taps), 12.8% over, not met; 36 macros | `make targets` on build 10 |
+| SLVT | at most 25% of cells | slice 15.1%, top 17.7%, block 15.8% (routed) | `make targets` on build 10 |
 | slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
-| static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% on its worst rail, met; top 19.99% (VDD) and 17.92% (VSS) fed at the bump points, not met. Reworked top mesh: 1.81% (VDD) and 1.79% (VSS) in a probe on the first top's placement (estimate) | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-25-top-mesh.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, LVS not traced (slice LEF mismatch); ASAP7 has no antenna rules | same |
+| static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, most in queue half 0, and LVS not traced (vrf_slice drawn unlike its library); ASAP7 has no antenna rules | same |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
 108.0 um slice (37.7%, both chains traced); the scan-shift simulation
-passes through every chain of both routed levels (slice: 3,349 and 4
-flops; top: 4,295 and 33 flops of its own, and the slices' 3,349 on four
-chains); flat timing of the routed top with its four
-routed slices ran in both modes at SS and FF and fails (setup -61.5 ps,
-hold -46.6 ps at SS, -18.2 ps at FF), so its fault case has not run; the
-four-state power-up check passes on the RTL of both levels. Every check
-that ran its fault case failed on its broken copy.
+passes through every chain of build 10 (the top's 4,391 and 33 flops of its
+own, and the slices' 3,349 on four chains) and failed on its broken copy;
+flat timing of build 10 with its four routed slices
+ran in both modes at SS and FF and fails on the select loop (setup
+-109.3 ps at SS) and by 0.4 ps of hold at FF, and its fault case failed on
+its overconstrained copy; `make targets` on build 10 passes SLVT, the 36
+macros and the clock insertion of the top against the slices (28.4 ps
+apart at SS, 20.6 ps at FF, within 58.8 ps), the static drop summed over the levels (2.01% and
+1.91%), and fails utilization, cells and the loop; the four-state power-up check passes on the RTL of both
+levels. Every check that ran its fault case failed on its broken copy.
 
 ## Layout of the repository
 
