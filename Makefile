@@ -10,7 +10,7 @@ SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
 .PHONY: check lock bench early floorplan-check floorplan-check-fault model \
-	slice top xcheck late-capture scanshift flat-timing targets signoff eco-src eco-synth eco-patch eco-route eco-count clean
+	slice top xcheck late-capture scanshift scanshift-eco flat-timing flat-timing-eco targets targets-eco signoff eco-src eco-synth eco-patch eco-route eco-count handoff clean
 
 # Landing checks: sources, bench, coverage and mutants at both levels, the
 # slice placed, its floorplan and scan targets, early sign-off at both levels
@@ -88,11 +88,20 @@ scanshift:
 	$(MAKE) -C scripts/scanshift check LEVEL=skive_vrf
 	$(MAKE) -C scripts/scanshift fault LEVEL=skive_vrf
 
+scanshift-eco:
+	$(MAKE) -C scripts/scanshift check LEVEL=skive_vrf REVISION=eco
+	$(MAKE) -C scripts/scanshift fault LEVEL=skive_vrf REVISION=eco
+
 # Flat timing of the routed block in both modes at SS and FF; the check must
 # also fail on an overconstrained clock.
 flat-timing:
 	$(MAKE) -C scripts/flat_timing check
 	$(MAKE) -C scripts/flat_timing fault
+
+ECO_RESULTS := build/flow/skive_vrf/results/asap7/skive_vrf/eco
+
+flat-timing-eco:
+	$(MAKE) -C scripts/flat_timing check TOP_RESULTS=$(abspath $(ECO_RESULTS)) OUT=$(abspath build/flat_timing_eco)
 
 # Specification targets across both levels, from the routed databases, the
 # flat timing summary and sign-off's drop maps
@@ -100,13 +109,21 @@ targets:
 	$(MAKE) -C scripts/targets check
 	$(MAKE) -C scripts/targets fault
 
-# Both levels to GDS and every sign-off check, slice first
+targets-eco:
+	$(MAKE) -C scripts/targets check TOP_ODB=$(abspath $(ECO_RESULTS))/6_final.odb \
+	  FLAT_SUMMARY=$(abspath build/flat_timing_eco)/summary.txt TOP_IR=$(abspath $(OUT))/skive_vrf-eco/ir \
+	  OUT=$(abspath build/targets_eco)
+
+# Both levels to GDS and every sign-off check, slice first, then the ECO
+# revision on the routed base
 signoff: xcheck late-capture
 	$(MAKE) -C flow slice-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -C flow top-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k scanshift floorplan-check-top flat-timing targets
+	$(MAKE) eco-src eco-synth eco-patch eco-route
+	signoff run signoff/skive_vrf-eco.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -k scanshift floorplan-check-top flat-timing targets eco-count scanshift-eco flat-timing-eco targets-eco
 
 # ECO revision sources: a copy of the base with the ECO patches applied, so
 # that the base RTL stays as it is
@@ -138,6 +155,31 @@ eco-count:
 	! ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=build/eco/fault_too_many.odb \
 	  openroad -exit -no_init -no_splash eco/eco_count.tcl
 	@echo "ECO count failed on 301 moved cells, as it must"
+
+# Hand-off views of both revisions in build/handoff/REVISION: GDS, netlists,
+# SPEF and timing views of both levels, and the constraints by mode. The
+# ECO revision has the base's slices.
+HANDOFF := build/handoff
+SLICE_VIEWS := vrf_slice.lef vrf_slice_slow.lib vrf_slice_typ.lib vrf_slice_fast.lib
+TOP_VIEWS := skive_vrf.lef skive_vrf_slow.lib skive_vrf_typ.lib skive_vrf_fast.lib
+
+handoff:
+	$(MAKE) -C flow top-views REVISION=base NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow top-views REVISION=eco NUM_CORES=$(NUM_CORES)
+	rm -rf $(HANDOFF)
+	set -e; for revision in base eco; do \
+	  results=build/flow/skive_vrf/results/asap7/skive_vrf/$$revision; \
+	  target=$(HANDOFF)/$$revision; \
+	  mkdir -p $$target/vrf_slice; \
+	  for suffix in gds v spef; do \
+	    cp $$results/6_final.$$suffix $$target/skive_vrf.$$suffix; \
+	    cp $(SLICE_RESULTS)/6_final.$$suffix $$target/vrf_slice/vrf_slice.$$suffix; \
+	  done; \
+	  cp $(addprefix $$results/,$(TOP_VIEWS)) constraints/skive_vrf_func.sdc constraints/skive_vrf_shift.sdc $$target/; \
+	  cp $(addprefix $(SLICE_RESULTS)/,$(SLICE_VIEWS)) constraints/vrf_slice_func.sdc constraints/vrf_slice_shift.sdc \
+	    $$target/vrf_slice/; \
+	done
+	ls -lR $(HANDOFF)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -10,7 +10,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with ::skive_views set and leave
+# the clock ports undriven, so that the model's arcs carry no driver delay.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::skive_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

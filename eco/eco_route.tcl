@@ -26,6 +26,38 @@ foreach net $eco_touched_nets {
     lappend changed $net
   }
 }
+
+# Nets with a pin near the room are routed again too. A routed net that the
+# router rips up beside the new cells can stop it with DRT-1231 (a pin
+# without an access point), seen on u_issue1.g_entry[4].bank_q[11]/D 5 um
+# from the room; nets routed afresh take their access points as usual.
+set margin [expr {round($::env(ECO_REROUTE_MARGIN) * $dbu)}]
+set near_x0 [expr {$room_x0 - $margin}]
+set near_y0 [expr {$room_y0 - $margin}]
+set near_x1 [expr {$room_x1 + $margin}]
+set near_y1 [expr {$room_y1 + $margin}]
+set near 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $near_x0 || [$box xMin] > $near_x1 || [$box yMax] < $near_y0 || [$box yMin] > $near_y1} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[lsearch -exact $changed $net] < 0} {
+      lappend changed $net
+      incr near
+    }
+  }
+}
+utl::info FLW 933 "ECO: $near nets with a pin within $::env(ECO_REROUTE_MARGIN) um of the room routed again"
+
 set unwired 0
 foreach net $changed {
   set wire [$net getWire]
@@ -38,8 +70,8 @@ utl::info FLW 930 "ECO: [llength $changed] changed nets, wires of $unwired remov
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# The routing layers are kept in the database from the floorplan.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 set markers 0

@@ -19,7 +19,7 @@ TOP_REPORTS := $(BUILD)/skive_vrf/reports/asap7/skive_vrf/base
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report slice-image \
 	slice-cts slice-route slice-final top-cts top-route top-final \
-	top-synth top-floorplan top-place top-report top-image top-image-routed clean-slice clean-top
+	top-synth top-floorplan top-place top-report top-image top-image-routed top-views clean-slice clean-top
 
 # Slice
 slice-synth:
@@ -56,9 +56,9 @@ $(SLICE_RESULTS)/views_3_place.stamp: $(SLICE_RESULTS)/3_place.odb
 # the top can start before the slice is routed (SLICE_VIEW_SOURCE=4_cts).
 $(SLICE_RESULTS)/views_%.stamp: $(SLICE_RESULTS)/%.odb
 	rm -f $(SLICE_RESULTS)/views_*.stamp
-	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_views.tcl SLICE_VIEW_SOURCE=$* CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_views.tcl SLICE_VIEW_SOURCE=$* CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/slice_views.tcl SLICE_VIEW_SOURCE=$* CORNERS=typ RUN_LOG_NAME_STEM=views_typ
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl VIEW_SOURCE=$* CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl VIEW_SOURCE=$* CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl VIEW_SOURCE=$* CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 	touch $@
 
 $(SLICE_RESULTS)/3_place.odb:
@@ -66,6 +66,12 @@ $(SLICE_RESULTS)/3_place.odb:
 
 $(SLICE_RESULTS)/6_final.odb:
 	$(SLICE) finish
+
+SLICE_MERGE_GDS := $(SLICE_RESULTS)/vrf_slice_merge.gds
+
+$(SLICE_MERGE_GDS): $(SLICE_RESULTS)/6_final.odb
+	klayout -zz -r $(ROOT)/flow/scripts/slice_unique_vias.py -rd in_file=$(SLICE_RESULTS)/6_final.gds \
+	  -rd out_file=$@ -rd prefix=vrf_slice
 
 slice-cts:
 	$(SLICE) cts
@@ -104,7 +110,7 @@ top-cts: slice-abstract
 top-route: slice-abstract
 	$(TOP) route
 
-top-final: slice-abstract
+top-final: slice-abstract $(SLICE_MERGE_GDS)
 	$(TOP) finish
 
 top-report:
@@ -118,6 +124,15 @@ top-image:
 top-image-routed:
 	$(TOP) run OR_ARGS=-gui PLACED=6_final RUN_SCRIPT=$(ROOT)/flow/scripts/save_layout.tcl
 	convert $(TOP_REPORTS)/routed.png -resize 900x -colors 16 PNG8:$(TOP_REPORTS)/routed_small.png
+
+# Hand-off timing views of the routed top, one corner a session, for the
+# revision that REVISION names (base or eco)
+REVISION ?= base
+
+top-views:
+	$(TOP) FLOW_VARIANT=$(REVISION) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP) FLOW_VARIANT=$(REVISION) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP) FLOW_VARIANT=$(REVISION) run RUN_SCRIPT=$(ROOT)/flow/scripts/block_views.tcl CORNERS=typ RUN_LOG_NAME_STEM=views_typ
 
 clean-slice:
 	rm -rf $(BUILD)/vrf_slice
@@ -157,7 +172,8 @@ eco-patch:
 	  --out $(ECO_BUILD)/fault_patch.tcl --report $(ECO_BUILD)/fault_patch.txt
 	@echo "ECO patch check failed on the wrong points file, as it must"
 
-eco-route:
+eco-route: $(SLICE_MERGE_GDS)
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
-	  ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_SCRIPTS=$(ROOT)/eco ECO_BASE_STAGE=../base/6_final
+	  ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_SCRIPTS=$(ROOT)/eco ECO_BASE_STAGE=../base/6_final \
+	  ECO_REROUTE_MARGIN=20
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds

@@ -27,9 +27,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
   $(SLICE_VIEWS)/vrf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
   $(SLICE_VIEWS)/vrf_slice_fast.lib
+# The typical corner serves only the hand-off's timing view.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/vrf_slice_typ.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS)/vrf_slice.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_32x46.lib $(SLICE_VIEWS)/vrf_slice_slow.lib
-export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
+# The slice's GDS with its via cells renamed, so that the merge does not
+# join them with the top's vias of the same name (flow/scripts/slice_unique_vias.py)
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/vrf_slice_merge.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis, as for the slice

@@ -4,8 +4,14 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(CURDIR)/../..)
 RESULTS := $(ROOT)/build/flow
-OUT := $(ROOT)/build/scanshift
 LEVEL ?= vrf_slice
+
+# The top's base or ECO revision; both have the base's slices
+REVISION ?= base
+ifneq ($(filter-out base eco,$(REVISION)),)
+$(error REVISION must be base or eco)
+endif
+OUT := $(ROOT)/build/scanshift/$(REVISION)
 
 # SCAN=flow reads the placed database. SCAN=dev stitches the chains into the
 # floorplan here with the flow's own script, for use while the flow has no scan.
@@ -24,7 +30,7 @@ $(error SCAN must be flow or dev)
 endif
 
 SLICE_BASE := $(RESULTS)/vrf_slice/results/asap7/vrf_slice/base
-TOP_BASE := $(RESULTS)/skive_vrf/results/asap7/skive_vrf/base
+TOP_BASE := $(RESULTS)/skive_vrf/results/asap7/skive_vrf/$(REVISION)
 OPENROAD := openroad -exit -no_init -no_splash -threads 3
 
 # Netlists from the flow, by default from each level's final database

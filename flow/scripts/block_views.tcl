@@ -1,11 +1,13 @@
-# Slice abstract from the routed database: the LEF once, and the Liberty view
-# of the one corner that this session loads (CORNERS holds one name).
+# Timing views of a routed level: the abstract LEF once, and the Liberty view
+# of the one corner that this session loads (CORNERS holds one name). The
+# slice's views feed the top; the top's are part of the hand-off.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage 6_final
-if {[info exists ::env(SLICE_VIEW_SOURCE)]} {
-  set stage $::env(SLICE_VIEW_SOURCE)
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set stage $::env(VIEW_SOURCE)
 }
+set design $::env(DESIGN_NAME)
 
 # The flow's own SDC is not read: its driving cell on the clock ports can't
 # be taken back, and it left 87 ps of port delay in the views at SS.
@@ -16,7 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set corners $::env(CORNERS)
 if {[llength $corners] != 1} {
-  error "slice views: load one corner a session, not '$corners'"
+  error "views: load one corner a session, not '$corners'"
 }
 set corner [lindex $corners 0]
 
@@ -40,15 +42,15 @@ set_propagated_clock [all_clocks]
 # ideally here.
 set_drive 0 [get_ports {core_clk ring_clk}]
 
-# The top's tree supplies the source latency.
+# The level above supplies the source latency.
 set_clock_latency -source 0 [all_clocks]
 
-# The top balances its tree against the slice registers' mean latency.
-set handle [open $::env(RESULTS_DIR)/vrf_slice_$corner.latency w]
+# The level above balances its tree against the registers' mean latency.
+set handle [open $::env(RESULTS_DIR)/${design}_$corner.latency w]
 puts $handle "core_clk [format %.1f [mean_clock_arrival core_clk]]"
 close $handle
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/vrf_slice_$corner.lib
+write_timing_model -scene $corner $::env(RESULTS_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/vrf_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
