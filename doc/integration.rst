@@ -53,10 +53,22 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (1.176 ns) enters at the south edge and ``ring_clk`` (10 ns) at
-the west edge, asynchronous to each other. Inside a slice ``core_clk`` reaches
-the registers at a mean of 251.7 ps at SS, 193.1 ps at TT and 160.6 ps at FF
-after the slice's clock pin (slice route 9, its timing views); the top's tree
-balances its own registers against that.
+the west edge, asynchronous to each other. The tree inside the block is
+built and balanced here, and the core's clock reaches it ideally at the
+pin. Its insertion delay, the mean arrival at the registers after the
+``core_clk`` pin, is:
+
+============== ======== ======== ========
+registers      SS       TT       FF
+============== ======== ======== ========
+top's own      435.2 ps 329.4 ps 270.3 ps
+inside a slice 251.7 ps 193.1 ps 160.6 ps
+============== ======== ======== ========
+
+The top's figures are from its timing views of build 10, the slice's from
+the views of slice route 9, after the slice's own clock pin. The top's tree
+drives each slice's pin so that both sets of registers are clocked within
+about 30 ps of each other (28.4 ps at SS in flat timing of build 10).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and
 synchronized inside. ``core_rst_n`` must stay low for at least 16
@@ -85,13 +97,33 @@ only while the queue is empty.
 Views
 -----
 
-``make signoff`` builds both levels to GDS. The slice's routed database,
-GDS and its abstract (LEF, and Liberty at SS, TT and FF, each written in a
-session of its own) exist for slice route 9, which is signed off OPEN with
-its misses listed in ``signoff/pending``. The top has no routed database on
-the routed slice's views yet, so there is no block timing model, top SPEF or top GDS to
-hand over, and ``make handoff`` is not written. The ECO revision is not
-built. The run records in ``runs/`` give the state of each level.
+``make handoff`` writes the hand-off views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco``. They are built, not kept
+in the repository:
+
+======================================== =========================================
+view                                     files
+======================================== =========================================
+layout                                   ``skive_vrf.gds``, ``vrf_slice/vrf_slice.gds``
+netlists                                 ``skive_vrf.v``, ``vrf_slice/vrf_slice.v``
+parasitics                               ``skive_vrf.spef``, ``vrf_slice/vrf_slice.spef``
+abstracts                                ``skive_vrf.lef``, ``vrf_slice/vrf_slice.lef``
+timing models (SS, TT, FF)               ``skive_vrf_slow.lib``, ``_typ.lib``,
+                                         ``_fast.lib``, and the same for the slice
+constraints by mode                      ``skive_vrf_func.sdc``, ``skive_vrf_shift.sdc``,
+                                         and the slice's
+======================================== =========================================
+
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner, from the routed database and its SPEF, with the clock ports driven
+ideally and no source latency, so that the model's arcs start at the clock
+pin. The SS view is the signed-off corner for setup, and SS and FF for hold.
+The TT view serves power and the clock slew limit. The payload macros have
+a typical-only view, so every figure that goes through them is an estimate.
+
+Neither revision is signed off. The open items are listed in
+``signoff/pending`` with their figures and the runs that gave them, and the
+README's table gives the state of each target.
 
 Revisions
 ---------
@@ -102,3 +134,10 @@ the count is four the two picks swap roles in the grant and in the operand
 cache's fill order. Its ports, pins, clocks, resets and budgets are those
 of the base, and the slices are the same. The interface gives the rule and
 its cases in the ECO revision's copy (``make eco-src``).
+
+The ECO revision is built from the base's routed database by a script
+(``make eco-src eco-synth eco-patch eco-route``). It adds the three count
+flops and 14 gates beside the grant logic, on an existing clock leaf and an
+existing scan chain, so one of the top's scan chains grows by three flops
+and no port, pin, clock or slice changes. Its route is not finished yet, and
+``make handoff`` needs its final database for the ``eco`` views.

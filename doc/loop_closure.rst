@@ -75,6 +75,12 @@ netlist takes about 48 ps, most of it the XOR2x1 on the roles' buffer tree
 (``runs/2026-12-26-eco-patch-3.rst``). That is within the 100 ps margin,
 which the loop does not have yet.
 
+The ECO on build 10 found the same 17-cell change on the routed netlist
+(``runs/2026-12-26-eco-route-1.rst``). Its route has not reached a final
+database yet, so what the patch costs the routed loop is not measured.
+Adding the scratch top's 48 ps to build 10's -109.3 ps gives an estimate of
+about -157 ps for the patched loop.
+
 What is left
 ------------
 

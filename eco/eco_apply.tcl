@@ -18,8 +18,11 @@ foreach name $wanted {
   }
 }
 
+# Fill cells would hold the room, so a standalone run takes them out, as
+# eco_route.tcl does before it sources this file.
 if {!$loaded} {
   read_db $::env(ECO_BASE_ODB)
+  remove_fillers
 }
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -33,17 +33,34 @@ proc pins_of {inst} {
 }
 
 # Added, removed, moved
+# Fill cells are taken out and placed again around the new cells. Like the
+# specification's cell count, this count leaves them out, and gives their
+# changes apart.
+proc is_fill {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
 set added {}
 set removed 0
 set moved 0
 set resized 0
+set fill_changed 0
 foreach inst [$eco getInsts] {
   if {[$base findInst [$inst getName]] == "NULL"} {
+    if {[is_fill $inst]} {
+      incr fill_changed
+      continue
+    }
     lappend added [$inst getName]
   }
 }
 foreach inst [$base getInsts] {
   set other [$eco findInst [$inst getName]]
+  if {[is_fill $inst]} {
+    if {$other == "NULL" || [$inst getLocation] ne [$other getLocation]} {
+      incr fill_changed
+    }
+    continue
+  }
   if {$other == "NULL"} {
     incr removed
     continue
@@ -57,6 +74,7 @@ foreach inst [$base getInsts] {
 }
 set total [expr {[llength $added] + $removed + $moved + $resized}]
 puts "cells added [llength $added], removed $removed, moved $moved, resized $resized: $total of at most $limit"
+puts "fill cells added, removed or moved: $fill_changed (not counted)"
 
 set failures {}
 if {$total > $limit} {

@@ -70,13 +70,18 @@ utl::info FLW 930 "ECO: [llength $changed] changed nets, wires of $unwired remov
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The routing layers are kept in the database from the floorplan.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+# The routing layers are kept in the database from the floorplan. The
+# markers that the route leaves go to the base flow's cleanup rounds, which
+# read the report under the flow's name and these arguments.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set ::all_args [list -output_drc $drc_report -verbose 1]
+detailed_route -output_drc $drc_report \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+source $::env(FLOW_SCRIPTS)/route_cleanup.tcl
 
 set markers 0
-if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt r]
+if {[file exists $drc_report]} {
+  set stream [open $drc_report r]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr markers

@@ -89,6 +89,7 @@ top-route-8, build 10      top       detailed   n/a              n/a          n/
 top-route-8, build 10      top       routed     -109.3           -17,250      -1.5 (FF) 0        0      33,981; sign-off FAIL on a stale row
 top-route-8, M2 reserve    top       global     +0.09            0            +8.0      0        n/a    queue halves M2 0.5, M3 0.4; not routed
 slice-route-repair-3       slice     routed     -135.8           not read     -7.5      n/a      2      repair on routed wires; from -8.9 ps
+top-gds-merge, build 10    top       routed     -109.3           -17,250      -1.5 (FF) 0        0      slice vias renamed; LVS passes
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

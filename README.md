@@ -21,31 +21,35 @@ specification's 53% utilization, 106.0 x 84.24 um, in a die of 465.856 x
 above its macro row holds nearly all its logic and runs out of east-west
 tracks, also with the crossbar's selects copied per column group, which made
 it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
-106.0 x 108.0 um again, and both die-area goals are open. The slice's last
-route (route 9 of 2026-12-26, hold repaired with the kit's delay cells) is
-signed off OPEN: its static drop (0.57%), clock checks, DRC, LVS and routing
-pass, and it still misses setup by 18.3 ps on the writeback steering and
-slew on one pin by 4.6 ps (`runs/2026-12-26-slice-route-9.rst`). The top
-is now routed on the routed slice's views (build 10,
-`runs/2026-12-26-top-route-8.rst`). The tree builder had gathered the 16
-entry clock gates of each queue half in one spot, where earlier detailed
-routes stalled; the gates are now spread over their registers, and the
-detailed route ended with no marker. Its recorded sign-off run reads SIGNOFF
-FAIL only because the pending row of the top's drop was still listed, while
-the drop itself passed. It passes equivalence, the RTL check, macros,
-routing, power (319 mW) and the static drop (1.43% on VDD, 1.49% on VSS,
-from a second run of power and drop once the slice's own run was complete),
-and misses
-setup by 109.3 ps on the select loop, slew on 248 pins, clock-pin slew on
-two refill registers, hold by 1.5 ps at FF on one scan input, a port buffer
-at each of the 4,200 north ports, DRC in M4 rules inside queue half 0, and
-LVS, which is not traced because the slice is drawn unlike its library. The
-loop read +0.01 ps after the global-route repair, so the routed wires cost
-it about 110 ps, and it is still far from the 100 ps the ECO needs
-(`doc/loop_closure.rst`). The ECO's rule is written as patches in `eco/`.
-Its 17-cell netlist patch costs the loop about 48 ps on a scratch top
-(`runs/2026-12-26-eco-patch-3.rst`); it is not yet taken on the routed
-base.
+106.0 x 108.0 um, and both die-area goals are open. The slice's last route
+(route 9) is signed off OPEN: its static drop (0.57%), clock checks, DRC,
+LVS and routing pass, and it still misses setup by 18.3 ps on the writeback
+steering and slew on one pin by 4.6 ps (`runs/2026-12-26-slice-route-9.rst`).
+
+The top is routed on the routed slice's views (build 10,
+`runs/2026-12-26-top-route-8.rst`). Its GDS is now merged from a copy of the
+slice's GDS whose via cells carry the slice's name, because the merge had
+drawn one via cell of both levels as the union of the two definitions. That
+was the cause of the M4 markers and of the LVS run that could not trace
+(`runs/2026-12-26-top-gds-merge.rst`). Sign-off of build 10 passes
+equivalence, the RTL check, macros, routing, LVS, power (319 mW) and the
+static drop (1.43% on VDD, 1.49% on VSS), and misses setup by 109.3 ps on
+the select loop, slew on 248 pins, clock-pin slew on two refill registers,
+hold by 1.5 ps at FF on one scan input, and a port buffer at each of the
+4,200 north ports. The loop read +0.01 ps after the global-route repair, so
+the routed wires cost it about 110 ps, and it is far from the 100 ps the ECO
+needs (`doc/loop_closure.rst`).
+
+The ECO's rule, reference model, interface text and bench cases are
+patches in `eco/`, and the bench passes on the patched sources (1,942
+micro-ops per 1,000 cycles, with the ECO's directed cases). On build 10 the
+netlist patch adds 17 cells (3 flops), matches the patched RTL on all
+10,211 compare points in the patch's own random check, and places in the
+room beside the grant logic with no base cell moved and the clock tree
+unchanged (`make eco-count`: 17 of at most 300). Its incremental route
+had 9 markers left after 15 of its 24 detailed-route iterations (`runs/2026-12-26-eco-route-1.rst`), so the ECO revision
+has no final database, GDS or sign-off yet.
+
 The open items are listed in `signoff/pending` and below.
 
 ## Targets
@@ -65,7 +69,8 @@ rests on the kit's typical-only views.
 | slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top: M4 and M5 markers in rules that stock blocks pass, most in queue half 0, and LVS not traced (vrf_slice drawn unlike its library); ASAP7 has no antenna rules | same |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 508 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all inside the slices, so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst` |
+| ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | patch on build 10: 17 cells added, 0 removed or moved, clock tree unchanged (376 buffers and inverters compared); 0 of 10,211 points differ from the patched RTL in the patch's random check on four seeds; bench on the patched sources 13 of 13, 1,942 micro-ops per 1,000 cycles; not routed to the end, not signed off | `runs/2026-12-26-eco-route-1.rst`, `signoff run signoff/skive_vrf-eco.toml --only lock,design,bench` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
@@ -117,7 +122,9 @@ Other targets:
 | `make scanshift` | scan shift through every chain of both routed levels |
 | `make flat-timing` | flat timing of the routed block in `sta`, both modes at SS and FF, and its fault case |
 | `make targets` | the specification's targets that sign-off does not judge (slice utilization, SLVT share, cell and macro count, loop margin, clock insertion across the levels, summed IR drop), and its fault case |
-| `make signoff` | both levels to GDS and every sign-off check (hours; not yet passing) |
+| `make signoff` | both levels to GDS and every sign-off check, then the ECO revision on the routed base and its sign-off, and the own checks of both revisions (hours; not yet passing) |
+| `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/eco`: GDS, netlists and SPEF of both levels, the abstracts (LEF, Liberty at SS, TT and FF), and the SDC by mode (`doc/integration.rst`) |
+| `make scanshift-eco`, `make flat-timing-eco`, `make targets-eco` | the same own checks on the ECO revision |
 | `make eco-src` | the ECO revision's sources: a copy of the base with the patches in `eco/` applied |
 | `make eco-synth`, `make eco-patch`, `make eco-route` | the ECO revision on the routed base: the patched sources synthesized with the top's settings, the netlist patch with its self-check and fault case, and the patch placed and routed on the base database (flow variant `eco`) |
 | `make eco-count` | cells added, removed, moved and resized by the ECO against the routed base, the slices and the clock tree unchanged (at most 300), and its fault case |
@@ -130,52 +137,32 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
-  53% utilization are missed (`runs/2026-12-25-slice-columns.rst`). One
-  attempt at the crossbar's selects was made this far; more of them need
-  to move logic out of the band above the macro row or cut its east-west
-  wires, not only the select trees.
+  53% utilization are missed (`runs/2026-12-25-slice-columns.rst`). Further
+  attempts have to move logic out of the band above the macro row or cut
+  its east-west wires, not only the select trees.
 * The slice: setup -18.3 ps on the writeback steering, which stands between
   the pins and the first register (the fix, registers at the pins and the
-  steering a cycle later, also changes the channel fences), with a 113 ps
-  hold delay cell on the same path; one slew pin 4.6 ps over. Route 9
-  repairs hold on the kit's delay cells, and its detailed route needed M5
-  blocked along the bank macros' pin edges
-  (`runs/2026-12-26-slice-route-9.rst`). A repair on the routed wires was
-  tried on route 8 and did not finish its route; it is not in the flow.
-  The top is to be built on the routed slice's views; its recorded run is
-  still the first build's. Build 5 on route 8's views and build 7 on route
-  9's views did not finish their detailed routes, the second because of the
-  clock branch in queue half 0; a tree without BUFx24 made that spot worse
-  (`runs/2026-12-26-top-route-6.rst`, `runs/2026-12-26-top-route-7.rst`).
-* The select loop: the ECO needs 100 ps of margin. Three layout attempts
-  missed it (-61.5 ps routed; -47.5 ps and +0.3 ps at global route). The
-  fill registers copied beside each queue half gained about 27 ps at
-  placement; the loop is not yet routed with them
-  (`runs/2026-12-25-top-loop-copies.rst`).
-* The ECO revision: the rule, its reference model, its interface text and
-  its bench cases are patches in `eco/`, applied by `make eco-src`. While
-  the cancel count is four the two picks now swap roles in the grant and in
-  the fill order, so the priority comes from the count flops alone, one
-  gate ahead of the grant (`runs/2026-12-26-eco-patch-3.rst`). On the
-  patched sources the bench passes (1,942 micro-ops per 1,000 cycles) with
-  three new directed cases on the fill order. The netlist patch
-  (`eco/eco_points.txt`, 17 cells) re-drives the kept `older_pick` nets and
-  matched the patched RTL on every compare point in random simulation of a
-  scratch synthesis of the base with those nets kept, and on the
-  global-route database of a scratch top of that RTL, where it costs the
-  loop about 48 ps at placement parasitics before repair (+11.4 ps to
-  -36.3 ps). The base RTL now keeps the nets; the top routed this session
-  was synthesized without them, where the same change exposes logic that
-  synthesis simplified on the old roles (178 points differ), so the ECO
-  waits for the next routed base. The first two patches
-  (`runs/2026-12-25-eco-patch-1.rst`, `runs/2026-12-25-eco-patch-2.rst`)
-  were too large or 382 ps too slow. `eco/eco_apply.tcl` (scan flops,
-  clock leaf, scan link, ECO room) and `make eco-count` with its fault case
-  ran on a scratch top; `eco/eco_route.tcl` (the incremental route on the
-  routed base) has not run yet. The ECO on the real base, its `[frozen]`
-  table and its layout sign-off are not done.
-* The summed drop: the routed slice reads 0.57% and the reworked
-  top mesh 1.81% in a probe (estimate), 2.38% together; the top is not yet
-  routed with that mesh.
-* DRC markers on M4 and M5 in the first top's GDS, near the payload macros
-  of half 1, not yet traced.
+  steering a cycle later, also changes the channel fences), and one slew
+  pin 4.6 ps over (`runs/2026-12-26-slice-route-9.rst`). A repair on the
+  routed wires lost 127 ps of setup on a copy and is not in the flow
+  (`runs/2026-12-26-slice-route-repair-3.rst`).
+* The select loop: -109.3 ps routed against the 100 ps of margin that the
+  ECO needs. Every layout attempt is in `doc/loop_closure.rst`; the hit
+  compare at the loop's start has to come off the loop, which is an RTL
+  restructuring with its own design review.
+* The top's electrical misses: slew on 248 pins at SS, with no repair after
+  detailed routing, and the 4,200 north ports, which are wired straight to
+  the slices' pins with no top buffer between (no rows lie between the
+  slices and the north edge). The clock pin of `u_refill.stage1_valid` at
+  the west end hangs on a leaf about 140 um away in the middle of queue
+  half 0 (108.6 ps of slew at TT), and one scan input misses hold by 1.5 ps
+  at FF. These need a repair stage on the routed base, which would then be
+  the ECO's start.
+* The cell count, 12.8% over the specification's 113,000 (1,694 hold cells
+  at the top).
+* The ECO revision: the route of the patch on build 10 is to be finished
+  with the marker cleanup, then the final report, the GDS, its sign-off
+  (`signoff/skive_vrf-eco.toml`, with its `[frozen]` table and the 300-cell
+  goal), its own checks and its hand-off views. The patch costs the loop
+  about 48 ps on a scratch top (`runs/2026-12-26-eco-patch-3.rst`), which
+  the base's -109.3 ps cannot absorb.
