@@ -139,5 +139,8 @@ The ECO revision is built from the base's routed database by a script
 (``make eco-src eco-synth eco-patch eco-route``). It adds the three count
 flops and 14 gates beside the grant logic, on an existing clock leaf and an
 existing scan chain, so one of the top's scan chains grows by three flops
-and no port, pin, clock or slice changes. Its route is not finished yet, and
-``make handoff`` needs its final database for the ``eco`` views.
+and no port, pin, clock or slice changes. Its views in
+``build/handoff/eco`` replace the base's one for one. Its timing differs
+from the base's at the select loop only: the tag array's fill registers
+are about 24 ps worse and the grant registers about 46 ps better, with the
+worst setup slack at -108.9 ps against the base's -109.3 ps.

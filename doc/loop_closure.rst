@@ -7,7 +7,8 @@ at least 100 ps of setup slack at SS after routing, because the ECO adds
 logic to it. It does not have that yet: the best routed figure is the first
 top's -61.5 ps, and build 10, the first routed top with the fill registers
 copied and on the routed slice's views, reads -109.3 ps although it had
-+0.01 ps after the repair at global route. This page follows the loop from its structure
++0.01 ps after the repair at global route. The ECO revision on build 10
+reads -108.9 ps. This page follows the loop from its structure
 through the floorplan and the repairs to what is left, and is brought up to
 date with each build.
 
@@ -50,6 +51,9 @@ the same, on the routed slice's views      +0.8 ps after repair at global    ``r
 (build 5)                                  route
 density 0.55, entry clock gates spread     +0.01 ps after repair at global   ``runs/2026-12-26-top-route-8.rst``
 (build 10)                                 route, -109.3 ps routed
+ECO patch on build 10, nets within 20 um   -108.9 ps routed; fill registers  ``runs/2026-12-26-eco-route-1.rst``
+of the room rerouted                       -22 to -26 ps, grant registers
+                                           +46 ps
 ========================================== ================================= =========================================
 
 Figures before routing come from placement or global-route parasitics and
@@ -76,10 +80,16 @@ netlist takes about 48 ps, most of it the XOR2x1 on the roles' buffer tree
 which the loop does not have yet.
 
 The ECO on build 10 found the same 17-cell change on the routed netlist
-(``runs/2026-12-26-eco-route-1.rst``). Its route has not reached a final
-database yet, so what the patch costs the routed loop is not measured.
-Adding the scratch top's 48 ps to build 10's -109.3 ps gives an estimate of
-about -157 ps for the patched loop.
+and was routed and signed off on it (``runs/2026-12-26-eco-route-1.rst``).
+Measured there, with extracted parasitics at SS, the patch took 21.7 ps
+from ``u_tags.slot_valid_q[5]`` and 25.9 ps from ``u_tags.slot_tag[47]``,
+the tag array's fill registers, which read the pick roles through the new
+XOR. The count flops themselves read -66.1 ps at worst. At the same time
+the grant registers gained about 46 ps (``grant_read_row[4]`` from
+-109.3 to -62.9 ps), because the ECO rerouted the 5,460 nets within 20 um
+of its room, and that is the loop's own area. The worst figure hardly moved
+(-109.3 to -108.9 ps), and the failing endpoints stayed at 322 (17.25 to
+20.40 ns in all).
 
 What is left
 ------------
@@ -108,3 +118,8 @@ repair, against +0.8 ps at 0.65, with no square over 60%, so the top now
 places at 0.55. The first top, also at 0.55 but without the copies, routed
 clean and missed the loop by 61.5 ps. The margin for the ECO still has to
 come from taking the hit compare off the loop.
+
+The ECO's route gave a cheaper step to try first. Rerouting every net
+within 20 um of its room gained the grant registers about 46 ps, so a
+reroute of the loop's area on the base, by the ECO stage's own method, may
+take back part of what the routed wires cost. It was not tried on the base.

@@ -60,26 +60,84 @@ iteration  markers      minutes
 0          18,231       20.0
 1          4,197        22.6
 2          3,037        13.4
-3          1,450        10.3
+3          1,450        10.2
 4          911          7.6
-5          664          7.6
+5          664          7.7
 6          495          6.1
 7          334          7.3
-8          277          not read
-9          219          not read
-10         74           not read
-11         32           not read
-12         14           not read
-13 to 15   9            about 7 each
+8          277          11.6
+9          219          9.4
+10         74           10.6
+11         32           13.9
+12         31           7.7
+13         14           6.4
+14         9            7.0
+15         9            6.2
+16         1            16.1
+17         1            4.7
+18         1            0.5
+19         0            4.1
 ========== ============ ============
 
-The route had 9 markers left after iteration 15 and was still running.
+The detailed route ended with no marker after iteration 19, 3 hours 13
+minutes in all, with 622,024 um of wire against 621,940 um after the first
+route's iteration 0. The stage then placed the fill cells again and wrote
+the database. Because ``eco_route.tcl`` was edited while this run was
+reading it, the interpreter stopped on a garbled line after the database
+was written (``invalid command name "eck_placement"``), so its last steps
+(``global_connect``, ``check_placement``, the SDC) were run once more in a
+session of their own on that database; the placement check passed. Against
+the base, only fill cells differ outside the 17 new cells: 83 removed and
+7 moved or replaced in the room.
+
+Final database and sign-off
+---------------------------
+
+``do-finish do-gds`` of the flow variant ``eco`` wrote the final database,
+netlist, SPEF and GDS (6 minutes). ``signoff run
+signoff/skive_vrf-eco.toml --record`` then compared it with the patched
+RTL and with the base (``[frozen]``, started from the base's final
+database), and ``make eco-count``, ``make flat-timing-eco`` and ``make
+scanshift-eco`` ran on it:
+
+================================ =========================== ===========================
+figure                           base, build 10              ECO on build 10
+================================ =========================== ===========================
+setup at SS (sign-off)           -109.3 ps, 322 endpoints,   -108.9 ps, 322 endpoints,
+                                 17.25 ns in all             20.40 ns in all
+worst setup endpoint             ``u_select.grant_read_row   ``u_tags.slot_valid_q[5]``
+                                 [4]``                       (-87.2 ps in the base)
+``grant_read_row[4]``            -109.3 ps                   -62.9 ps
+count flops ``younger_cancels``  n/a                         -66.1, -50.6 and -31.2 ps
+hold at FF (sign-off)            -1.5 ps, ``scan_in[0]``     -1.8 ps, ``scan_in[0]``
+flat timing, setup at SS         -109.3 ps                   -108.9 ps
+flat timing, hold at SS and FF   +9.8 and -0.4 ps            +10.0 and 0.0 ps
+slew at SS and TT                248 and 22 pins over        228 and 2 pins over
+equivalence                      pass (own RTL)              pass (patched RTL's netlist)
+cells added, removed, moved      n/a                         17, 0, 0 (fill cells apart:
+(``make eco-count``)                                         184); clock tree unchanged
+scan chain 0                     4,391 flops                 4,394 flops
+================================ =========================== ===========================
+
+The patch moved the loop's worst endpoints from the grant registers to the
+tag array's fill registers, which read the pick roles through the new XOR:
+``slot_valid_q[5]`` and ``slot_tag[47]`` lost 21.7 and 25.9 ps. The grant
+registers gained about 46 ps, which the patch cannot have given them. The
+5,460 nets rerouted within 20 um of the room lie in the loop's own area,
+where the base's worst path lost about 150 ps on one wire of the fill-tag
+buffer tree (``2026-12-26-top-route-8.rst``); which rerouted nets gave the
+gain was not traced. A reroute of the loop's area is therefore worth trying
+on the base as well. With the ECO in, the loop still misses by 109 ps.
+
+The first sign-off run failed ``frozen`` on one item of the configuration
+itself: fill cells had been listed under ``except``, and the check does not
+count them, so the entry was removed.
 
 Not run
 -------
 
 The base flow's marker cleanup (``route_cleanup.tcl``) was not part of the
-route stage for this run. ``eco/eco_route.tcl`` now runs it after the
-detailed route, as the base flow does. The final report, the GDS, the ECO's
-sign-off, its flat timing, scan shift and targets, and the hand-off views
-of the ECO revision were not run.
+route stage for this run, and was not needed. ``eco/eco_route.tcl`` now
+runs it after the detailed route, as the base flow does. The ECO stage has
+no timing repair: the loop's miss is far beyond what a repair of 300 cells
+could take back, and none was tried.

@@ -70,9 +70,12 @@ drc M5.AUX.3                    26                      0
 The deck reads 160 of the die's 799 windows in both runs. Every one of the
 524 markers left lies inside a slice, most of them in columns at x = 7.8,
 30.2, 72.9 and 100.0 um of the slice (M4.W.3, all four slices) and 14 at
-x = 61.8 um of ``u_slice2`` beside its M4 to M5 vias (M4.S.2). They are in
-the slice's own layout, which its own run read on 36 of its 121 windows
-and passed. Every other check gave the figures of the first run, so
+x = 61.8 um of ``u_slice2`` beside its M4 to M5 vias (M4.S.2). The M4.W.3
+columns lie within the outlines of bank macros (``u_low`` of pairs 0 and 1,
+``u_high`` of pairs 2 and 3, y = 7.6 to 41 um). They are in the slice's own
+layout, which its own run read on 36 of its 121 windows and passed; a
+second draw of 36 windows (``--seed 2``) passed too. Their cause is not
+traced. Every other check gave the figures of the first run, so
 ``runs/signoff.csv`` did not change. The verdict is SIGNOFF FAIL only
 because the pending row of LVS, which now passes, was still listed; it is
 removed.

@@ -15,7 +15,7 @@ gds = "build/flow/skive_vrf/results/asap7/skive_vrf/eco/6_final.gds"
 start = "build/flow/skive_vrf/results/asap7/skive_vrf/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_select.younger_cancels*"]
-reason = "the three count flops of the ECO join existing clock leaves of u_select"
+reason = "the three count flops of the ECO join an existing clock leaf of u_select"
 
 [[goal]]
 figure = "eco_cells_added_or_moved"

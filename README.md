@@ -35,20 +35,23 @@ was the cause of the M4 markers and of the LVS run that could not trace
 equivalence, the RTL check, macros, routing, LVS, power (319 mW) and the
 static drop (1.43% on VDD, 1.49% on VSS), and misses setup by 109.3 ps on
 the select loop, slew on 248 pins, clock-pin slew on two refill registers,
-hold by 1.5 ps at FF on one scan input, and a port buffer at each of the
-4,200 north ports. The loop read +0.01 ps after the global-route repair, so
+hold by 1.5 ps at FF on one scan input, a port buffer at each of the
+4,200 north ports, and DRC: 524 M4 markers in the windows it reads, all
+inside the slices, whose own run read other windows and passed. The loop read +0.01 ps after the global-route repair, so
 the routed wires cost it about 110 ps, and it is far from the 100 ps the ECO
 needs (`doc/loop_closure.rst`).
 
-The ECO's rule, reference model, interface text and bench cases are
-patches in `eco/`, and the bench passes on the patched sources (1,942
-micro-ops per 1,000 cycles, with the ECO's directed cases). On build 10 the
-netlist patch adds 17 cells (3 flops), matches the patched RTL on all
-10,211 compare points in the patch's own random check, and places in the
-room beside the grant logic with no base cell moved and the clock tree
-unchanged (`make eco-count`: 17 of at most 300). Its incremental route
-had 9 markers left after 15 of its 24 detailed-route iterations (`runs/2026-12-26-eco-route-1.rst`), so the ECO revision
-has no final database, GDS or sign-off yet.
+The ECO revision is taken on build 10 by script. Its rule, reference
+model, interface text and bench cases are patches in `eco/`, and the bench
+passes on the patched sources (1,942 micro-ops per 1,000 cycles). The
+netlist patch adds 17 cells (3 flops) beside the grant logic, with no base
+cell moved and the clock tree unchanged (`make eco-count`: 17 of at most
+300), and its route reached no marker after 20 detailed-route iterations
+(`runs/2026-12-26-eco-route-1.rst`). Sign-off of the ECO revision passes
+equivalence with the patched RTL, LVS, routing, grid and power, and misses
+setup by 108.9 ps (the tag array's fill registers, which lost about 24 ps to
+the patch) with the base's other misses. Both revisions' hand-off views are
+built by `make handoff`.
 
 The open items are listed in `signoff/pending` and below.
 
@@ -70,7 +73,7 @@ rests on the kit's typical-only views.
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 508 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all inside the slices, so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst` |
-| ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | patch on build 10: 17 cells added, 0 removed or moved, clock tree unchanged (376 buffers and inverters compared); 0 of 10,211 points differ from the patched RTL in the patch's random check on four seeds; bench on the patched sources 13 of 13, 1,942 micro-ops per 1,000 cycles; not routed to the end, not signed off | `runs/2026-12-26-eco-route-1.rst`, `signoff run signoff/skive_vrf-eco.toml --only lock,design,bench` |
+| ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; not signed off | `runs/2026-12-26-eco-route-1.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
@@ -158,11 +161,12 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   half 0 (108.6 ps of slew at TT), and one scan input misses hold by 1.5 ps
   at FF. These need a repair stage on the routed base, which would then be
   the ECO's start.
+* The slice's DRC: the top's run finds 508 M4.W.3 markers over four of the
+  slice's bank macros and 16 M4.S.2 markers beside its M4 to M5 vias,
+  which both draws of the slice's own run (36 of 121 windows each) missed
+  (`runs/2026-12-26-top-gds-merge.rst`). Not traced further.
 * The cell count, 12.8% over the specification's 113,000 (1,694 hold cells
   at the top).
-* The ECO revision: the route of the patch on build 10 is to be finished
-  with the marker cleanup, then the final report, the GDS, its sign-off
-  (`signoff/skive_vrf-eco.toml`, with its `[frozen]` table and the 300-cell
-  goal), its own checks and its hand-off views. The patch costs the loop
-  about 48 ps on a scratch top (`runs/2026-12-26-eco-patch-3.rst`), which
-  the base's -109.3 ps cannot absorb.
+* The ECO revision carries the base's misses: the loop (-108.9 ps), slew,
+  the north ports' buffers, the refill register's clock pin and the scan
+  input's hold. It has no timing repair of its own.
