@@ -129,9 +129,28 @@ buffer tree (``2026-12-26-top-route-8.rst``); which rerouted nets gave the
 gain was not traced. A reroute of the loop's area is therefore worth trying
 on the base as well. With the ECO in, the loop still misses by 109 ps.
 
-The first sign-off run failed ``frozen`` on one item of the configuration
-itself: fill cells had been listed under ``except``, and the check does not
-count them, so the entry was removed.
+The run ended SIGNOFF FAIL, with 22 checks passed (equivalence, the RTL
+check, structure, crossings, placement, macros, grid, routing, LVS, power,
+drop, bench, coverage, mutants and the constraint checks among them). It
+failed ``frozen`` on one item of the configuration itself: fill cells had
+been listed under ``except``, and the check does not count them. With the
+entry removed, ``--only frozen,goals`` passed ``frozen`` (6 of 6 items,
+the three count flops as the only clock-tree changes) and read the ECO's
+own goal at 17 cells added or moved. The other misses are the base's
+(slack, slew, the north ports, the refill register's clock pin at
+108.6 ps, the die area, and DRC: 560 M4.W.3 and 16 M4.S.2 markers on this
+run's draw of windows, all inside the slices) and one of its own::
+
+   fail final/test=ring: fails from seed2, seed3, ones: BENCH FAIL cycle 8106 model operand 1 of micro-op 3668 disagrees with the bench scoreboard
+   BENCH FAIL cycle 8106 bench rule: tag 109 woken in cycle 8101 before its old reader 3668 was granted in cycle 8102
+
+The gate-level ring test fails on both the synthesized and the final
+netlist of the ECO revision from three of the four power-up states, and
+passes from the fourth, while the base passes from all four and the RTL
+bench passes. The bench's lane model woke a tag one cycle before the last
+reader of its old value was granted, so the grant came later than the lane
+model expected after a ring update. Its cause was not traced; it is listed
+in ``signoff/pending``.
 
 Not run
 -------

@@ -92,7 +92,7 @@ slice-route-repair-3       slice     routed     -135.8           not read     -7
 top-gds-merge, build 10    top       routed     -109.3           -17,250      -1.5 (FF) 0        0      slice vias renamed; LVS passes
 eco-route-1, 28 nets       top (ECO) detailed   n/a              n/a          n/a       n/a      364    DRT-1231 in iteration 2, stopped
 eco-route-1, 5,460 nets    top (ECO) detailed   n/a              n/a          n/a       n/a      0      after iteration 19 (3 h 13 min)
-eco-route-1, 5,460 nets    top (ECO) routed     -108.9           -20,397      -1.8 (FF) 0        0      17 cells added; not signed off
+eco-route-1, 5,460 nets    top (ECO) routed     -108.9           -20,397      -1.8 (FF) 0        0      17 cells added; sign-off FAIL
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
