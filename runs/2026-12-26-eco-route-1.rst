@@ -152,6 +152,18 @@ reader of its old value was granted, so the grant came later than the lane
 model expected after a ring update. Its cause was not traced; it is listed
 in ``signoff/pending``.
 
+``make targets-eco`` passes the SLVT share (17.7% at the top, 15.8% in
+all), the 36 macros, the clock insertion of the top against the slices
+(29.0 ps apart at SS, 21.0 ps at FF) and the summed drop (2.01% and
+1.91%), and fails the slice's utilization, the cell count (127,522, 12.9%
+over) and the loop (-108.9 ps), as on the base. ``make flat-timing-eco``
+passes both shift sessions and the functional one at FF (hold 0.0 ps,
+rounded) and fails setup at SS by 108.9 ps, as sign-off does. ``make scanshift-eco``
+shifted every chain of the ECO's final netlist with no wrong bit, chain 0
+now 4,394 flops long and so no longer inverting; its fault case was still
+running when this was written, and the base's run of the same case failed
+on its broken copy as it must.
+
 Not run
 -------
 

@@ -89,7 +89,12 @@ its overconstrained copy; `make targets` on build 10 passes SLVT, the 36
 macros and the clock insertion of the top against the slices (28.4 ps
 apart at SS, 20.6 ps at FF, within 58.8 ps), the static drop summed over the levels (2.01% and
 1.91%), and fails utilization, cells and the loop; the four-state power-up check passes on the RTL of both
-levels. Every check that ran its fault case failed on its broken copy.
+levels. On the ECO revision the scan-shift simulation passes through every
+chain (chain 0 now 4,394 flops), flat timing fails on the loop (-108.9 ps
+at SS), and `make targets-eco` gives the base's results with 127,522 cells
+and the loop at -108.9 ps (`runs/2026-12-26-eco-route-1.rst`). Every check
+that ran its fault case failed on its broken copy; the ECO revision's
+scan-shift fault case did not finish in this session.
 
 ## Layout of the repository
 
