@@ -1,6 +1,6 @@
 --- a/tb/skive_vrf_tb.sv
 +++ b/tb/skive_vrf_tb.sv
-@@ -2633,6 +2633,9 @@
+@@ -2635,6 +2635,9 @@
      string  name;
  
      name = $sformatf("early wakeup, fill %0d, port %0d, consumer in half %0d", fill, port, half);
@@ -10,7 +10,7 @@
      refresh(tag_of(9, 1));
      refresh(tag_of(13, 1));
      refresh(tag_of(10, 1));
-@@ -2704,6 +2707,334 @@
+@@ -2706,6 +2709,334 @@
      expect_lane({name, ": reader that must miss the invalid slot"}, reader, start + 8);
    endtask
  
@@ -345,7 +345,7 @@
    task automatic test_directed();
      int     tag;
      int     old_reader;
-@@ -2759,7 +3090,9 @@
+@@ -2761,7 +3092,9 @@
        end
      end
  
@@ -356,7 +356,7 @@
      for (int i = 0; i < 16; i++) begin
        refresh(tag_of(4 * i, 0));
      end
-@@ -2776,10 +3109,13 @@
+@@ -2778,10 +3111,13 @@
      wake(0, tag_of(1, 0), 1'b1);
      start = core_cycle;
      wait_idle();
@@ -373,7 +373,7 @@
  
      // Three sources on one bank pair: two conflict fills, then the grant
      for (int i = 0; i < 3; i++) begin
-@@ -2855,6 +3191,8 @@
+@@ -2857,6 +3193,8 @@
      wait_idle();
  
      fill_sweep();

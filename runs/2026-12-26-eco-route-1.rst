@@ -149,8 +149,8 @@ netlist of the ECO revision from three of the four power-up states, and
 passes from the fourth, while the base passes from all four and the RTL
 bench passes. The bench's lane model woke a tag one cycle before the last
 reader of its old value was granted, so the grant came later than the lane
-model expected after a ring update. Its cause was not traced; it is listed
-in ``signoff/pending``.
+model expected after a ring update. The cause, a fault of the bench's
+collision case, was found later (``2026-12-27-eco-gatesim-ring.rst``).
 
 ``make targets-eco`` passes the SLVT share (17.7% at the top, 15.8% in
 all), the 36 macros, the clock insertion of the top against the slices

@@ -535,10 +535,12 @@ module skive_vrf_tb #(
     return choice[random_below(choice.size())];
   endfunction
 
+  // The collision cases read registers that rename may have freed, so a
+  // register with a reader in flight is not free.
   function automatic int free_register();
     choice.delete();
     for (int p = 0; p < PREGS; p++) begin
-      if (!preg_taken[p]) begin
+      if (!preg_taken[p] && preg_readers[p] == 0) begin
         choice.push_back(p);
       end
     end
