@@ -71,3 +71,50 @@ if {$trimmed == 0} {
 }
 utl::info FLW 918 [format "channel-end straps: %d cut back to y = %.3f um, %d vias removed" \
   $trimmed [expr {$strap_top / double($dbu)}] $vias_removed]
+
+# Bank macro vias
+# pdngen fills the whole crossing of an M5 strap and a macro's M4 supply
+# bar with the via's M4 pad, which is then the bar's 96 nm tall: an even
+# multiple of the M4 width, which the kit's deck flags (M4.W.3), and the
+# macro has no layout of its own for the pad to merge with. The vias that
+# land on the bars therefore get one cut row and no enclosure above and
+# below it, so that their pads are one track tall and lie inside the bars.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend banks [$inst getBBox]
+  }
+}
+set bank_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] == "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M4" || [lsearch -exact $bank_vias $via] >= 0} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach bank $banks {
+        if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
+          lappend bank_vias $via
+          break
+        }
+      }
+    }
+  }
+}
+foreach via $bank_vias {
+  set params [$via getViaParams]
+  $params setNumCutRows 1
+  $params setYBottomEnclosure 0
+  $params setYTopEnclosure 0
+  $via setViaParams $params
+}
+if {[llength $bank_vias] == 0} {
+  error "no via found on the bank macros' supply bars"
+}
+utl::info FLW 919 "bank macro vias: [llength $bank_vias] via definitions on the supply bars, each now of one cut row"

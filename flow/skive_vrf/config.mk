@@ -113,5 +113,17 @@ export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 
+# Repair after detailed routing
+# The loop, the refill bus's repeaters and the grant wires to the slices
+# read worse on the extracted wires than on the global router's estimate,
+# so the routed database is repaired on an extraction of its own ahead of
+# the filler cells (top_route_repair.tcl). Setup is sized toward 10 ps and
+# hold toward 5 ps, and the nets of cells within 1 um of a changed cell
+# are routed again.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+export SKIVE_ROUTE_REPAIR_MARGIN = 10
+export SKIVE_ROUTE_REPAIR_HOLD_MARGIN = 5
+export SKIVE_ROUTE_REPAIR_NEAR = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

@@ -140,3 +140,11 @@ export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 
+# Repair after detailed routing
+# The routed slice is repaired on an extraction of its own ahead of the
+# filler cells, by cell sizes only (route_repair.tcl), as the top is.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export SKIVE_ROUTE_REPAIR_MARGIN = 10
+export SKIVE_ROUTE_REPAIR_HOLD_MARGIN = 5
+export SKIVE_ROUTE_REPAIR_NEAR = 1
+

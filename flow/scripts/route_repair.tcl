@@ -1,0 +1,231 @@
+# Repair of the routed slice, ahead of the filler cells
+# As at the top (top_route_repair.tcl), the routed database is repaired on
+# an extraction of its own by changing cell sizes only, and the nets of the
+# changed cells and of the cells beside them are routed again. The slice's
+# writeback steering missed setup by 18.3 ps and one scan input its slew
+# limit after route 9 (runs/2026-12-26-slice-route-9.rst); the third try at
+# a repair on routed wires, which also inserted buffers, lost 127 ps
+# (runs/2026-12-26-slice-route-repair-3.rst).
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extraction
+# The extraction runs in a session of its own. Extracted in the repair
+# session itself, the detailed route took every net as unrouted
+# (runs/2026-12-26-slice-route-repair-3.rst).
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+set ::env(ROUTE_EXTRACT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(ROUTE_EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $::env(FLOW_SCRIPTS)/route_extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set_propagated_clock [all_clocks]
+
+proc repair_summary {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  utl::info FLW 940 [format "route repair, %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $cap]
+}
+repair_summary before
+
+# Every cell's master and pin nets, to find the changed ones afterwards
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    lappend nets [$iterm getNet]
+  }
+  dict set before $inst [list [$inst getMaster] $nets]
+}
+
+global_route -start_incremental
+
+# Setup, by sizing and pin swaps only
+repair_timing -setup -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp -setup_margin $::env(SKIVE_ROUTE_REPAIR_MARGIN) \
+  -repair_tns 100
+repair_summary "after sizing for setup"
+
+# Slew
+# The drivers of nets over the slew limit are made stronger, one size of
+# their own kind a round, up to the largest. Scan flops are in the flow's
+# don't-use list, so the resizer does not size them itself.
+proc stronger_master {master} {
+  if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind size flavor vt]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} [$candidate getName] -> other_kind other_size other_flavor other_vt]} {
+        continue
+      }
+      if {$other_kind ne $kind || $other_vt ne $vt || $other_size <= $size} {
+        continue
+      }
+      if {$best eq "" || $other_size < $best_size} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+proc slew_violators {} {
+  set report [file join $::env(REPORTS_DIR) route_repair_slew.rpt]
+  report_check_types -max_slew -violators -format end > $report
+  set pins {}
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $stream
+  return $pins
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set resized 0
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$inst != "NULL" && [lsearch -exact $drivers $inst] < 0} {
+        lappend drivers $inst
+      }
+    }
+  }
+  foreach inst $drivers {
+    set stronger [stronger_master [$inst getMaster]]
+    if {$stronger ne ""} {
+      $inst swapMaster $stronger
+      incr resized
+    }
+  }
+  utl::info FLW 942 "route repair, slew round $round: [llength $drivers] drivers, $resized made stronger"
+  if {$resized == 0} {
+    break
+  }
+}
+repair_summary "after sizing for slew"
+
+# Hold, with delay cells on the short paths
+repair_timing -hold -hold_margin $::env(SKIVE_ROUTE_REPAIR_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_summary "after hold repair"
+
+# Changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    dict set changed $inst 1
+    continue
+  }
+  lassign [dict get $before $inst] master nets
+  set now {}
+  foreach iterm [$inst getITerms] {
+    lappend now [$iterm getNet]
+  }
+  if {$master != [$inst getMaster] || $nets ne $now} {
+    dict set changed $inst 1
+  }
+}
+
+# Only the changed cells move in legalization.
+set status {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed $inst] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  dict set status $inst PLACED
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [dict keys $status] {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets routed again: those of the changed cells and of the cells within
+# SKIVE_ROUTE_REPAIR_NEAR um of them, whose wires can block a resized
+# cell's pins (DRT-1231 on an untouched pin beside an ECO's cells). The
+# changed cells are binned on a 10 um grid to find their neighbours.
+set near [expr {round($::env(SKIVE_ROUTE_REPAIR_NEAR) * $dbu)}]
+set bin [expr {10 * $dbu}]
+set bins {}
+foreach inst [dict keys $changed] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set reroute {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set hit [dict exists $changed $inst]
+  set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+  if {!$hit && [dict exists $bins $key]} {
+    foreach area [dict get $bins $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {!$hit} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute $net 1
+    }
+  }
+}
+set unwired 0
+foreach net [dict keys $reroute] {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 941 "route repair: [dict size $changed] changed cells, wires of $unwired nets removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_repair_congestion.rpt
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set ::all_args [list -output_drc $drc_report -verbose 1]
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+source $::env(FLOW_SCRIPTS)/route_cleanup.tcl
+
+# Antennas, once more as in the flow's route step
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$::all_args
+}
+repair_summary "after routing, on the extraction from before it"
