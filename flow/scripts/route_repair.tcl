@@ -1,11 +1,13 @@
-# Repair of the routed slice, ahead of the filler cells
-# As at the top (top_route_repair.tcl), the routed database is repaired on
-# an extraction of its own by changing cell sizes only, and the nets of the
-# changed cells and of the cells beside them are routed again. The slice's
-# writeback steering missed setup by 18.3 ps and one scan input its slew
-# limit after route 9 (runs/2026-12-26-slice-route-9.rst); the third try at
-# a repair on routed wires, which also inserted buffers, lost 127 ps
-# (runs/2026-12-26-slice-route-repair-3.rst).
+# Repair of a routed level, ahead of the filler cells
+# The routed top read the select loop 120 ps worse than the global-route
+# repair had left it: on the worst path the extracted nets carry 20 to 40%
+# more capacitance than the global router's estimate, and the refill bus's
+# repeaters and the grant wires to the slices miss the slew limit
+# (runs/2026-12-27-top-route-repair.rst). The repair here works from an
+# extraction of the routed database and changes cell sizes only, so that
+# every net keeps its routed wire and the extraction stays valid for it.
+# Only the nets of changed cells, and of the cells beside them, are routed
+# again.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,6 +45,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The timer's parallel search spins with a dozen threads beside a running
+# route (no pass of the repair in 13 minutes), so the repairs run on four
+# and the route on the flow's count.
+set_thread_count 4
 
 # Setup, by sizing and pin swaps only
 repair_timing -setup -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
@@ -83,8 +90,10 @@ proc slew_violators {} {
   set pins {}
   set stream [open $report r]
   while {[gets $stream line] >= 0} {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    # The name is kept as printed, with its escaped brackets, since a
+    # list read of the line drops the escapes and the pin is not found.
+    if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
+      lappend pins $name
     }
   }
   close $stream
@@ -127,6 +136,11 @@ repair_summary "after sizing for slew"
 # Hold, with delay cells on the short paths
 repair_timing -hold -hold_margin $::env(SKIVE_ROUTE_REPAIR_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_summary "after hold repair"
+
+# Level's own edits
+if {[env_var_exists_and_non_empty SKIVE_ROUTE_REPAIR_EDITS]} {
+  source $::env(SKIVE_ROUTE_REPAIR_EDITS)
+}
 
 # Changed cells
 set changed {}
@@ -216,11 +230,27 @@ foreach net [dict keys $reroute] {
 }
 utl::info FLW 941 "route repair: [dict size $changed] changed cells, wires of $unwired nets removed"
 
+set_thread_count $::env(NUM_CORES)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_repair_congestion.rpt
 
+# The route stops after SKIVE_ROUTE_REPAIR_END_ITERATION iterations and
+# leaves what is left to the flow's cleanup rounds: the slice's run held 22
+# markers from iteration 5 on, at 20 minutes an iteration on three threads.
+# On build 10 the top's route stopped in iteration 2 with DRT-1231 on a pin
+# beside the rerouted nets (u_issue1.g_entry[11].slot_q[2]/D). Should that
+# happen, every signal wire is removed and the whole level routed again from
+# the global router's guides.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set ::all_args [list -output_drc $drc_report -verbose 1]
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(SKIVE_ROUTE_REPAIR_END_ITERATION) -verbose 1} message]} {
+  utl::warn FLW 946 "route repair: the route stopped ($message), every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 source $::env(FLOW_SCRIPTS)/route_cleanup.tcl
 
 # Antennas, once more as in the flow's route step

@@ -117,10 +117,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 # The loop, the refill bus's repeaters and the grant wires to the slices
 # read worse on the extracted wires than on the global router's estimate,
 # so the routed database is repaired on an extraction of its own ahead of
-# the filler cells (top_route_repair.tcl). Setup is sized toward 10 ps and
-# hold toward 5 ps, and the nets of cells within 1 um of a changed cell
-# are routed again.
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+# the filler cells (route_repair.tcl), where the refill valid register also
+# gets its own clock branch (top_refill_clock.tcl). Setup is sized toward
+# 10 ps and hold toward 5 ps, the nets of cells within 1 um of a changed
+# cell are routed again, and the route hands its markers to the cleanup
+# rounds after eight iterations.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export SKIVE_ROUTE_REPAIR_EDITS = $(FLOW_SCRIPTS)/top_refill_clock.tcl
+export SKIVE_ROUTE_REPAIR_END_ITERATION = 8
 export SKIVE_ROUTE_REPAIR_MARGIN = 10
 export SKIVE_ROUTE_REPAIR_HOLD_MARGIN = 5
 export SKIVE_ROUTE_REPAIR_NEAR = 1
