@@ -8,7 +8,9 @@ logic to it. It does not have that yet: the best routed figure is the first
 top's -61.5 ps, and build 10, the first routed top with the fill registers
 copied and on the routed slice's views, reads -109.3 ps although it had
 +0.01 ps after the repair at global route. The ECO revision on build 10
-reads -108.9 ps. This page follows the loop from its structure
+reads -108.9 ps. Sized on build 10's extracted wires, the loop reaches
++10.0 ps before those cells' nets are routed again, and that route has not
+yet finished. This page follows the loop from its structure
 through the floorplan and the repairs to what is left, and is brought up to
 date with each build.
 
@@ -54,6 +56,8 @@ density 0.55, entry clock gates spread     +0.01 ps after repair at global   ``r
 ECO patch on build 10, nets within 20 um   -108.9 ps routed; fill registers  ``runs/2026-12-26-eco-route-1.rst``
 of the room rerouted                       -22 to -26 ps, grant registers
                                            +46 ps
+sizing on build 10's extracted wires       +10.0 ps on the extraction        ``runs/2026-12-27-top-route-repair.rst``
+(421 cells), before their reroute          (est.); the reroute stopped
 ========================================== ================================= =========================================
 
 Figures before routing come from placement or global-route parasitics and
@@ -91,6 +95,30 @@ of its room, and that is the loop's own area. The worst figure hardly moved
 (-109.3 to -108.9 ps), and the failing endpoints stayed at 322 (17.25 to
 20.40 ns in all).
 
+Where the routed loop loses its slack
+-------------------------------------
+
+Build 10's 40 worst routed endpoints all pass when the same paths are timed
+on its global-route database with the router's estimates (+10.9 ps at the
+worst). The worst path arrives 120.5 ps later routed: 63 ps on the fill
+tag's buffer tree, whose wire to ``place12996`` takes 110.7 ps against
+62.5 ps estimated, and the rest a few picoseconds on each of the other 19
+nets, which carry 22% more wire capacitance extracted than estimated. Over
+the whole top the extraction is only 6% over the estimate, so the platform's
+layer values are about right on average and wrong in the loop's crowded
+area, where the wires see more coupling. The repair at global route
+therefore stopped at zero on paths that were 120 ps short.
+
+Sized on the extracted wires, with no buffer added, the same database
+reaches +10.0 ps: 421 cells sized up and 108 pin swaps, on the extraction
+from before the changed nets are routed again
+(``runs/2026-12-27-top-route-repair.rst``). That route stopped with
+DRT-1231 in its second iteration, so the figure is not yet a routed one.
+It also shows what the pick costs on its own: sorted by start point, the
+request flops' worst path read -73.8 ps routed against -109.3 ps for the
+fill tags, and it holds an ``INVx1`` that takes 165 ps on the pick's
+select net.
+
 What is left
 ------------
 
@@ -122,4 +150,6 @@ come from taking the hit compare off the loop.
 The ECO's route gave a cheaper step to try first. Rerouting every net
 within 20 um of its room gained the grant registers about 46 ps, so a
 reroute of the loop's area on the base, by the ECO stage's own method, may
-take back part of what the routed wires cost. It was not tried on the base.
+take back part of what the routed wires cost. It was not tried on the base. The repair after routing now does the
+same for the nets of the cells it sizes and their neighbours; its first
+run stopped on a pin without an access point, as the ECO's first route had.

@@ -93,6 +93,12 @@ top-gds-merge, build 10    top       routed     -109.3           -17,250      -1
 eco-route-1, 28 nets       top (ECO) detailed   n/a              n/a          n/a       n/a      364    DRT-1231 in iteration 2, stopped
 eco-route-1, 5,460 nets    top (ECO) detailed   n/a              n/a          n/a       n/a      0      after iteration 19 (3 h 13 min)
 eco-route-1, 5,460 nets    top (ECO) routed     -108.9           -20,397      -1.8 (FF) 0        0      17 cells added; sign-off FAIL
+eco-gatesim-ring           top (ECO) bench      n/a              n/a          n/a       n/a      n/a    bench fault fixed; gate-level 19 of 19
+top-route-repair, b. 10    top       sized      +10.0 (est.)     0 (est.)     +5.0 est. n/a      n/a    517 cells changed, on the extraction
+top-route-repair, b. 10    top       detailed   n/a              n/a          n/a       n/a      5,603  DRT-1231 in iteration 2, stopped
+slice-route-repair-4       slice     sized      +10.6 (est.)     0 (est.)     +5.2 est. n/a      n/a    17 cells changed, on the extraction
+slice-route-repair-4       slice     detailed   n/a              n/a          n/a       n/a      22     held from iteration 5; stopped at 7
+slice-route-9, bank vias   slice     routed     -18.3            -106.5       +3.6 (FF) 0        0      bank via pads 24 nm tall; OPEN
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

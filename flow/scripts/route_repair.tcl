@@ -90,8 +90,6 @@ proc slew_violators {} {
   set pins {}
   set stream [open $report r]
   while {[gets $stream line] >= 0} {
-    # The name is kept as printed, with its escaped brackets, since a
-    # list read of the line drops the escapes and the pin is not found.
     if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line -> name]} {
       lappend pins $name
     }
@@ -113,7 +111,9 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      # by object, since the database keeps names such as
+      # u_refill.stage1_data\[24\]$_DFF_P_ with their escapes
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {$inst != "NULL" && [lsearch -exact $drivers $inst] < 0} {
         lappend drivers $inst
       }

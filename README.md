@@ -36,8 +36,10 @@ equivalence, the RTL check, macros, routing, LVS, power (319 mW) and the
 static drop (1.43% on VDD, 1.49% on VSS), and misses setup by 109.3 ps on
 the select loop, slew on 248 pins, clock-pin slew on two refill registers,
 hold by 1.5 ps at FF on one scan input, a port buffer at each of the
-4,200 north ports, and DRC: 524 M4 markers in the windows it reads, all
-inside the slices, whose own run read other windows and passed. The loop read +0.01 ps after the global-route repair, so
+4,200 north ports, and DRC: 42 M4 markers in one spot of `u_slice2`, down
+from 524 once the slice's bank-macro vias had one cut row
+(`runs/2026-12-27-slice-route-repair-4.rst`). Its last run reads SIGNOFF
+OPEN: every miss is a listed pending item. The loop read +0.01 ps after the global-route repair, so
 the routed wires cost it about 110 ps, and it is far from the 100 ps the ECO
 needs (`doc/loop_closure.rst`).
 
@@ -151,28 +153,32 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   53% utilization are missed (`runs/2026-12-25-slice-columns.rst`). Further
   attempts have to move logic out of the band above the macro row or cut
   its east-west wires, not only the select trees.
-* The slice: setup -18.3 ps on the writeback steering, which stands between
-  the pins and the first register (the fix, registers at the pins and the
-  steering a cycle later, also changes the channel fences), and one slew
-  pin 4.6 ps over (`runs/2026-12-26-slice-route-9.rst`). A repair on the
-  routed wires lost 127 ps of setup on a copy and is not in the flow
-  (`runs/2026-12-26-slice-route-repair-3.rst`).
+* The slice: setup -18.3 ps on the writeback steering and one slew pin
+  4.6 ps over (`runs/2026-12-26-slice-route-9.rst`). The flow now repairs
+  the routed slice on its own extraction by sizing cells, which reaches
+  +10.6 ps with 13 cells, but that run's route of the changed nets stalled
+  at 22 markers and was stopped (`runs/2026-12-27-slice-route-repair-4.rst`);
+  the stage now hands the tail to the cleanup rounds, not yet run.
 * The select loop: -109.3 ps routed against the 100 ps of margin that the
-  ECO needs. Every layout attempt is in `doc/loop_closure.rst`; the hit
-  compare at the loop's start has to come off the loop, which is an RTL
-  restructuring with its own design review.
-* The top's electrical misses: slew on 248 pins at SS, with no repair after
-  detailed routing, and the 4,200 north ports, which are wired straight to
-  the slices' pins with no top buffer between (no rows lie between the
-  slices and the north edge). The clock pin of `u_refill.stage1_valid` at
-  the west end hangs on a leaf about 140 um away in the middle of queue
-  half 0 (108.6 ps of slew at TT), and one scan input misses hold by 1.5 ps
-  at FF. These need a repair stage on the routed base, which would then be
-  the ECO's start.
-* The slice's DRC: the top's run finds 508 M4.W.3 markers over four of the
-  slice's bank macros and 16 M4.S.2 markers beside its M4 to M5 vias,
-  which both draws of the slice's own run (36 of 121 windows each) missed
-  (`runs/2026-12-26-top-gds-merge.rst`). Not traced further.
+  ECO needs. The routed wires in the loop's area carry about 22% more
+  capacitance than the global router estimated, which is why the repair
+  at global route stopped at zero. Sized on the extraction, the loop
+  reaches +10.0 ps (421 cells), but the route of the changed nets stopped
+  with DRT-1231 (`runs/2026-12-27-top-route-repair.rst`). Every attempt is
+  in `doc/loop_closure.rst`; the margin for the ECO still needs the hit
+  compare, and the pick itself, shortened.
+* The top's electrical misses: slew on 248 pins at SS and the 4,200 north
+  ports, which are wired straight to the slices' pins with no top buffer
+  between (no rows lie between the slices and the north edge). The clock
+  pin of `u_refill.stage1_valid` hangs on a leaf about 140 um away
+  (108.6 ps of slew at TT), and one scan input misses hold by 1.5 ps at FF.
+  The repair stage after routing addresses the slew, the clock pin and the
+  hold, and has not yet produced a routed database.
+* The slice's DRC: the top's run finds 26 M4.W.3 and 16 M4.S.2 markers,
+  all in one spot of `u_slice2`, where a via stack's M4 pad stands alone
+  36 nm from a wire end. The 508 M4.W.3 markers over the bank macros came
+  from the macro vias' 96 nm pads and are gone since those vias have one
+  cut row (`runs/2026-12-27-slice-route-repair-4.rst`).
 * The cell count, 12.8% over the specification's 113,000 (1,694 hold cells
   at the top).
 * The ECO revision carries the base's misses: the loop (-108.9 ps), slew,
