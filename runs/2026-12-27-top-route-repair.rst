@@ -90,7 +90,18 @@ that the timer gives it, and the database keeps names such as
 driver with a bracket in its name (the 56 refill registers among them) was
 skipped. A probe on build 10 confirmed it (``findInst`` gave nothing for
 ``u_refill.stage1_data[475]$_DFF_P_``, the object lookup found it). The
-stage now takes the driver by object; that has not been run.
+stage now takes the driver by object. A second run of the repairs on build
+10 with that change (at commit ``be062cf``, stopped on purpose before the
+route) reads::
+
+   [INFO FLW-0942] route repair, slew round 1: 124 drivers, 124 made stronger
+   [INFO FLW-0942] route repair, slew round 2: 13 drivers, 13 made stronger
+   [INFO FLW-0942] route repair, slew round 3: 1 drivers, 1 made stronger
+   [INFO FLW-0940] route repair, after sizing for slew: setup 10.0 ps, hold 2.5 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0941] route repair: 573 changed cells, wires of 12253 nets removed
+
+so every slew miss goes by sizing alone on the extraction, with 573 cells
+changed in all.
 
 The route did not finish::
 
@@ -121,9 +132,9 @@ Result
 figure                            build 10           repair stage, before its reroute
 ================================= ================== ==================================
 setup at SS                       -109.3 ps          +10.0 ps (extraction, est.)
-slew pins over at SS              248                150 (bracketed drivers skipped)
+slew pins over at SS              248                150; 0 with drivers by object
 hold at FF                        +2.6 ps (flow)     +5.0 ps (extraction, est.)
-cells changed                     n/a                517 (421 sized, 2 hold, 10 clock)
+cells changed                     n/a                517; 573 with drivers by object
 detailed route                    0 markers          stopped in iteration 2, DRT-1231
 ================================= ================== ==================================
 

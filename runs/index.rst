@@ -96,6 +96,7 @@ eco-route-1, 5,460 nets    top (ECO) routed     -108.9           -20,397      -1
 eco-gatesim-ring           top (ECO) bench      n/a              n/a          n/a       n/a      n/a    bench fault fixed; gate-level 19 of 19
 top-route-repair, b. 10    top       sized      +10.0 (est.)     0 (est.)     +5.0 est. n/a      n/a    517 cells changed, on the extraction
 top-route-repair, b. 10    top       detailed   n/a              n/a          n/a       n/a      5,603  DRT-1231 in iteration 2, stopped
+top-route-repair, fixed    top       sized      +10.0 (est.)     0 (est.)     +5.0 est. n/a      n/a    573 cells; 0 slew pins; not routed
 slice-route-repair-4       slice     sized      +10.6 (est.)     0 (est.)     +5.2 est. n/a      n/a    17 cells changed, on the extraction
 slice-route-repair-4       slice     detailed   n/a              n/a          n/a       n/a      22     held from iteration 5; stopped at 7
 slice-route-9, bank vias   slice     routed     -18.3            -106.5       +3.6 (FF) 0        0      bank via pads 24 nm tall; OPEN

@@ -69,7 +69,7 @@ rests on the kit's typical-only views.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -18.3 ps at SS (20 writeback endpoints), hold +3.6 ps at FF; top, sign-off of build 10: setup -109.3 ps at SS (322 endpoints, select loop), hold -1.5 ps at FF on one scan input; flat (build 10 with the routed slices): setup -109.3 ps at SS, hold +9.8 ps at SS and -0.4 ps at FF | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
-| select loop margin | at least 100 ps setup slack at SS after routing | not met: build 10 routed at -109.3 ps (flat timing and sign-off agree) from +0.01 ps after the repair at global route; the first top routed at -61.5 ps; the ECO's netlist patch takes about 48 ps more (placement parasitics, scratch top); every attempt is in `doc/loop_closure.rst` | `runs/2026-12-26-top-route-8.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-26-eco-patch-3.rst` |
+| select loop margin | at least 100 ps setup slack at SS after routing | not met: build 10 routed at -109.3 ps (flat timing and sign-off agree) from +0.01 ps after the repair at global route, the routed wires in the loop's area carrying about 22% more capacitance than estimated; sized on the extraction it reaches +10.0 ps (est., not yet routed); the first top routed at -61.5 ps; the ECO's netlist patch takes about 48 ps more (placement parasitics, scratch top); every attempt is in `doc/loop_closure.rst` | `runs/2026-12-26-top-route-8.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-26-eco-patch-3.rst`, `runs/2026-12-27-top-route-repair.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
 | cells | about 113,000 with 36 macros | 127,505 routed (4 x 23,381 slice + 33,981 top, without fill, decap and taps), 12.8% over, not met; 36 macros | `make targets` on build 10 |
@@ -77,7 +77,7 @@ rests on the kit's typical-only views.
 | slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 508 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all inside the slices, so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 26 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all in one spot of `u_slice2` (508 M4.W.3 over the bank macros before their vias had one cut row), so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst` |
 | ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests 19 of 19 after the bench fix; sign-off FAIL | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
@@ -172,8 +172,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   between (no rows lie between the slices and the north edge). The clock
   pin of `u_refill.stage1_valid` hangs on a leaf about 140 um away
   (108.6 ps of slew at TT), and one scan input misses hold by 1.5 ps at FF.
-  The repair stage after routing addresses the slew, the clock pin and the
-  hold, and has not yet produced a routed database.
+  On build 10's extraction the repair stage after routing clears all three
+  (0 slew pins, hold +5.0 ps, the register on its own buffered branch), but
+  it has not yet produced a routed database.
 * The slice's DRC: the top's run finds 26 M4.W.3 and 16 M4.S.2 markers,
   all in one spot of `u_slice2`, where a via stack's M4 pad stands alone
   36 nm from a wire end. The 508 M4.W.3 markers over the bank macros came
