@@ -94,6 +94,10 @@ core-grid via stack (``VIA45_1_2_58_58``) that stands alone there. The
 same via stands at every crossing of the core grid, and why only this spot
 is flagged was not traced. Every other check of the top gives build 10's figures,
 and with the DRC rows matching, the run's verdict is OPEN rather than FAIL.
+The ECO revision on build 10, merged again the same way, reads the same
+42 markers and ``SIGNOFF OPEN skive_vrf-eco (not signed off): 25 passed``
+(51 min beside other runs), its gate-level tests now passing
+(``2026-12-27-eco-gatesim-ring.rst``).
 
 ============================== ======================= =======================
 figure                         route 9                 route 9, bank vias

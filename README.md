@@ -55,7 +55,9 @@ table, and misses setup by 108.9 ps (the tag array's fill registers, which
 lost 22 to 26 ps to the patch) with the base's other misses. Its gate-level
 ring test failed from three of four power-up states because of a fault in
 the bench's collision case, which is fixed, and now passes
-(`runs/2026-12-27-eco-gatesim-ring.rst`). Both revisions' hand-off views are
+(`runs/2026-12-27-eco-gatesim-ring.rst`). Merged again with the slice's
+new GDS, the ECO revision's last sign-off reads OPEN with 25 checks passed.
+Both revisions' hand-off views are
 built by `make handoff`.
 
 The open items are listed in `signoff/pending` and below.
@@ -78,7 +80,7 @@ rests on the kit's typical-only views.
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 26 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all in one spot of `u_slice2` (508 M4.W.3 over the bank macros before their vias had one cut row), so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst` |
-| ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests 19 of 19 after the bench fix; sign-off FAIL | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst` |
+| ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests 19 of 19 after the bench fix; sign-off OPEN, every miss a listed pending item | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
 The project's own checks: the floorplan and scan check passes on the placed
