@@ -58,6 +58,11 @@ of the room rerouted                       -22 to -26 ps, grant registers
                                            +46 ps
 sizing on build 10's extracted wires       +10.0 ps on the extraction        ``runs/2026-12-27-top-route-repair.rst``
 (421 cells), before their reroute          (est.); the reroute stopped
+the same, routed again with the 1 um       5,549 markers after iteration 6,  ``runs/2026-12-27-top-route-repair-2.rst``
+neighbourhood (12,253 nets)                stopped, not timed
+hit compare in the fill's own cycle        +185.0 against +149.1 ps at       ``runs/2026-12-27-loop-study.rst``
+(scratch study, not in the RTL)            placement, loop-only repair
+                                           toward 200 ps; 6,100 more cells
 ========================================== ================================= =========================================
 
 Figures before routing come from placement or global-route parasitics and
@@ -113,7 +118,10 @@ Sized on the extracted wires, with no buffer added, the same database
 reaches +10.0 ps: 421 cells sized up and 108 pin swaps, on the extraction
 from before the changed nets are routed again
 (``runs/2026-12-27-top-route-repair.rst``). That route stopped with
-DRT-1231 in its second iteration, so the figure is not yet a routed one.
+DRT-1231 in its second iteration, and a second run, past that error,
+converged too slowly to finish (5,549 markers after iteration 6 against 354
+in build 10's full route, ``runs/2026-12-27-top-route-repair-2.rst``), so
+the figure is not yet a routed one.
 It also shows what the pick costs on its own: sorted by start point, the
 request flops' worst path read -73.8 ps routed against -109.3 ps for the
 fill tags, and it holds an ``INVx1`` that takes 165 ps on the pick's
@@ -132,10 +140,15 @@ adds about 150 ps, with the rest of the path as before. The hit compare at the l
 the pick multiplexer and the grant decision are its own depth. The next
 step is to take the hit compare off the loop. A fill is always a source of
 one of the two picks, so each entry's sources can be compared with the
-picks' candidate tags in the pick's own cycle, and the next cycle only
-combines registered match bits with the registered fill choice. That costs
-a comparator for each entry source and candidate (about 380 of them), which
-has to be weighed against the cell target before it is built.
+picks' candidate tags in the pick's own cycle. A scratch study built that
+with the result going straight into the entries' hit and slot flops (no
+match registers), kept every bench figure, and placed the loop 36 ps better
+than the committed RTL after a loop-only repair toward 200 ps (+185.0
+against +149.1 ps), for about 6,100 more cells and with the dispatch inputs
+as the new worst path into the entries (``runs/2026-12-27-loop-study.rst``).
+That is less than the 90 ps or so the routed loop still needs after its
+sizing, and the cells would break the top's cell ceiling, so the RTL is
+unchanged.
 
 The placement density is part of the same problem. At a density of 0.65
 the squares that hold the two queue halves are two thirds full of cells,

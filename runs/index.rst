@@ -100,6 +100,10 @@ top-route-repair, fixed    top       sized      +10.0 (est.)     0 (est.)     +5
 slice-route-repair-4       slice     sized      +10.6 (est.)     0 (est.)     +5.2 est. n/a      n/a    17 cells changed, on the extraction
 slice-route-repair-4       slice     detailed   n/a              n/a          n/a       n/a      22     held from iteration 5; stopped at 7
 slice-route-9, bank vias   slice     routed     -18.3            -106.5       +3.6 (FF) 0        0      bank via pads 24 nm tall; OPEN
+top-route-repair-2         top       detailed   n/a              n/a          n/a       n/a      5,549  12,253 nets; stopped in iteration 7
+slice-route-repair-5       slice     detailed   n/a              n/a          n/a       n/a      6      one net at a macro corner; stopped
+slice-route-9, edge vias   slice     routed     -18.3            -106.5       +3.6 (FF) 0        0      44 macro-edge vias removed; OPEN
+loop study (scratch RTL)   top       repaired   +185.0 (loop)    not read     n/a       n/a      n/a    37,483 at placement; loop-only repair
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

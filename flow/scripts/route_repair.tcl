@@ -238,11 +238,67 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_
 # markers from iteration 5 on, at 20 minutes an iteration on three threads.
 # On build 10 the top's route stopped in iteration 2 with DRT-1231 on a pin
 # beside the rerouted nets (u_issue1.g_entry[11].slot_q[2]/D). Should that
-# happen, every signal wire is removed and the whole level routed again from
-# the global router's guides.
+# happen, the pin is read from the stage's log, the wires of every net of
+# the cells within 2 um of its cell are removed too, and the route starts
+# again, up to three times; after that every signal net is routed again
+# from the global router's guides. On build 10 the second start passed the
+# iteration and the pin.
+proc drt_1231_inst {block} {
+  set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+  if {![file exists $log]} {
+    return NULL
+  }
+  set stream [open $log r]
+  set name ""
+  while {[gets $stream line] >= 0} {
+    regexp {\[ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name
+  }
+  close $stream
+  if {$name eq ""} {
+    return NULL
+  }
+  return [$block findInst $name]
+}
+
+proc unwire_around {block inst distance} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $distance}]
+  set y0 [expr {[$box yMin] - $distance}]
+  set x1 [expr {[$box xMax] + $distance}]
+  set y1 [expr {[$box yMax] + $distance}]
+  set count 0
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1 || [[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set ::all_args [list -output_drc $drc_report -verbose 1]
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(SKIVE_ROUTE_REPAIR_END_ITERATION) -verbose 1} message]} {
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(SKIVE_ROUTE_REPAIR_END_ITERATION) -verbose 1} message]} {
+    set routed 1
+    break
+  }
+  set inst [drt_1231_inst $block]
+  if {$attempt == 4 || $inst == "NULL"} {
+    break
+  }
+  set count [unwire_around $block $inst [expr {2 * $dbu}]]
+  utl::warn FLW 947 "route repair: the route stopped ($message) at [$inst getName]; wires of $count more nets removed, route attempt [expr {$attempt + 1}]"
+}
+if {!$routed} {
   utl::warn FLW 946 "route repair: the route stopped ($message), every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {

@@ -79,13 +79,20 @@ utl::info FLW 918 [format "channel-end straps: %d cut back to y = %.3f um, %d vi
 # macro has no layout of its own for the pad to merge with. The vias that
 # land on the bars therefore get one cut row and no enclosure above and
 # below it, so that their pads are one track tall and lie inside the bars.
+# Where a strap crosses a macro's edge, pdngen puts a narrower via (110 of
+# the strap's 216 nm) on the part of the bar under it, and that via's M4 pad
+# then ends 36 nm from the wires that reach the macro's data pins at that
+# edge (M4.S.2, 40 nm). Those vias are removed: the bars stay fed by the
+# straps that cross them whole.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
     lappend banks [$inst getBBox]
   }
 }
+set strap_width [expr {round($::env(SLICE_STRAP_WIDTH) * $dbu)}]
 set bank_vias {}
+set edge_vias 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -93,14 +100,19 @@ foreach net_name {VDD VSS} {
         continue
       }
       set via [$box getBlockVia]
-      if {[[$via getBottomLayer] getName] ne "M4" || [lsearch -exact $bank_vias $via] >= 0} {
+      if {[[$via getBottomLayer] getName] ne "M4"} {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach bank $banks {
         if {$x > [$bank xMin] && $x < [$bank xMax] && $y > [$bank yMin] && $y < [$bank yMax]} {
-          lappend bank_vias $via
+          if {[$box getDX] < $strap_width} {
+            odb::dbSBox_destroy $box
+            incr edge_vias
+          } elseif {[lsearch -exact $bank_vias $via] < 0} {
+            lappend bank_vias $via
+          }
           break
         }
       }
@@ -117,4 +129,4 @@ foreach via $bank_vias {
 if {[llength $bank_vias] == 0} {
   error "no via found on the bank macros' supply bars"
 }
-utl::info FLW 919 "bank macro vias: [llength $bank_vias] via definitions on the supply bars, each now of one cut row"
+utl::info FLW 919 "bank macro vias: [llength $bank_vias] via definitions on the supply bars, each now of one cut row; $edge_vias vias at the macros' edges removed"

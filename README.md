@@ -35,11 +35,11 @@ was the cause of the M4 markers and of the LVS run that could not trace
 equivalence, the RTL check, macros, routing, LVS, power (319 mW) and the
 static drop (1.43% on VDD, 1.49% on VSS), and misses setup by 109.3 ps on
 the select loop, slew on 248 pins, clock-pin slew on two refill registers,
-hold by 1.5 ps at FF on one scan input, a port buffer at each of the
-4,200 north ports, and DRC: 42 M4 markers in one spot of `u_slice2`, down
-from 524 once the slice's bank-macro vias had one cut row
-(`runs/2026-12-27-slice-route-repair-4.rst`). Its last run reads SIGNOFF
-OPEN: every miss is a listed pending item. The loop read +0.01 ps after the global-route repair, so
+hold by 1.5 ps at FF on one scan input, and a port buffer at each of the
+4,200 north ports. DRC passes on its drawn windows since the slice's
+bank-macro vias have one cut row and the narrower vias at the macros' edges
+are gone (`runs/2026-12-27-slice-route-repair-5.rst`). Its last run reads
+SIGNOFF OPEN: every miss is a listed pending item. The loop read +0.01 ps after the global-route repair, so
 the routed wires cost it about 110 ps, and it is far from the 100 ps the ECO
 needs (`doc/loop_closure.rst`).
 
@@ -79,7 +79,7 @@ rests on the kit's typical-only views.
 | slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, DRC finds 26 M4.W.3 and 16 M4.S.2 markers on its 160 of 799 windows, all in one spot of `u_slice2` (508 M4.W.3 over the bank macros before their vias had one cut row), so the slice layout has markers that its own sample missed; ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, and DRC passes on its 160 of 799 windows since the slice's bank-macro vias have one cut row and its 44 narrower vias at the macros' edges are removed (before them, 508 M4.W.3 and then 26 M4.W.3 and 16 M4.S.2 markers that the slice's own sample had missed); ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
 | ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests 19 of 19 after the bench fix; sign-off OPEN, every miss a listed pending item | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
@@ -159,16 +159,23 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   4.6 ps over (`runs/2026-12-26-slice-route-9.rst`). The flow now repairs
   the routed slice on its own extraction by sizing cells, which reaches
   +10.6 ps with 13 cells, but that run's route of the changed nets stalled
-  at 22 markers and was stopped (`runs/2026-12-27-slice-route-repair-4.rst`);
-  the stage now hands the tail to the cleanup rounds, not yet run.
+  at 22 markers and was stopped (`runs/2026-12-27-slice-route-repair-4.rst`),
+  and a second run ended its own route at 2 markers on one net that the
+  repair had not touched, rerouted onto a bank macro's corner by each
+  cleanup round (`runs/2026-12-27-slice-route-repair-5.rst`).
 * The select loop: -109.3 ps routed against the 100 ps of margin that the
   ECO needs. The routed wires in the loop's area carry about 22% more
   capacitance than the global router estimated, which is why the repair
   at global route stopped at zero. Sized on the extraction, the loop
   reaches +10.0 ps (421 cells), but the route of the changed nets stopped
-  with DRT-1231 (`runs/2026-12-27-top-route-repair.rst`). Every attempt is
-  in `doc/loop_closure.rst`; the margin for the ECO still needs the hit
-  compare, and the pick itself, shortened.
+  with DRT-1231 (`runs/2026-12-27-top-route-repair.rst`), and a second run,
+  past that error, still held 5,549 markers after iteration 6 on the 12,253
+  nets it routed again and was stopped
+  (`runs/2026-12-27-top-route-repair-2.rst`). Every attempt is in
+  `doc/loop_closure.rst`; the margin for the ECO still needs the hit compare,
+  and the pick itself, shortened. A scratch study that moves the compare
+  into the fill's own cycle placed the loop 36 ps better for about 6,100
+  more cells, and is not in the RTL (`runs/2026-12-27-loop-study.rst`).
 * The top's electrical misses: slew on 248 pins at SS and the 4,200 north
   ports, which are wired straight to the slices' pins with no top buffer
   between (no rows lie between the slices and the north edge). The clock
@@ -177,11 +184,6 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   On build 10's extraction the repair stage after routing clears all three
   (0 slew pins, hold +5.0 ps, the register on its own buffered branch), but
   it has not yet produced a routed database.
-* The slice's DRC: the top's run finds 26 M4.W.3 and 16 M4.S.2 markers,
-  all in one spot of `u_slice2`, where a via stack's M4 pad stands alone
-  36 nm from a wire end. The 508 M4.W.3 markers over the bank macros came
-  from the macro vias' 96 nm pads and are gone since those vias have one
-  cut row (`runs/2026-12-27-slice-route-repair-4.rst`).
 * The cell count, 12.8% over the specification's 113,000 (1,694 hold cells
   at the top).
 * The ECO revision carries the base's misses: the loop (-108.9 ps), slew,
