@@ -80,8 +80,30 @@ Route 9 with both via changes (``signoff run signoff/vrf_slice.toml``,
    SIGNOFF OPEN vrf_slice (not signed off): 26 passed; open: slack, electrical, goals
 
 Setup (-18.3 ps), hold (+3.6 ps), power (69.8 mW) and the one slew pin are
-those of route 9, since only supply vias changed. The repair's route, with
-its timing and slew gains, is still to be finished.
+those of route 9, since only supply vias changed.
+
+Build 10's GDS was merged again with this slice, and its sign-off
+(``signoff run signoff/skive_vrf.toml``, 23 min 32 s) found no marker left
+on its 160 drawn windows, where the last run had the 42::
+
+   FAIL  drc          3 of 4 items passed, 1403 s
+           fail pending/*: nothing fails under the pending row skive_vrf:drc: remove the row
+
+so the DRC rows of both top revisions leave ``signoff/pending``. With the
+row gone, the same run (38 min beside the ECO revision's) reads::
+
+   PASS  drc          3 of 3 items passed, 2270 s
+   SIGNOFF OPEN skive_vrf (not signed off): 25 passed; open: slack, clocks, electrical, levels, goals
+
+The ECO revision on build 10, merged again the same way, gives (44 min 44 s
+beside the base's run)::
+
+   PASS  frozen       6 of 6 items passed, 193 s
+   PASS  drc          3 of 3 items passed, 2673 s
+   SIGNOFF OPEN skive_vrf-eco (not signed off): 26 passed; open: slack, clocks, electrical, levels, goals
+
+The repair's route, with its timing and slew gains, is still to be
+finished.
 
 =============================== =================== =======================
 figure                          route 9, bank vias  route 9, edge vias too
