@@ -110,8 +110,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # core_clk and ring_clk are asynchronous, but they are not put in clock
 # groups, which would drop every check on the crossings. Ring to core, the
 # update toggle enters a two-flop synchronizer, and the held configuration is
-# sampled only after the synchronized toggle has changed, so it is stable by
-# then. We bound both to one core period rather than cut them.
+# loaded into the core-side copy and the applied configuration only at an
+# edge where the synchronized toggle has changed. An update changes the held
+# configuration at the ring edge at which it flips the toggle, and the
+# toggle then takes at least two core edges to pass the synchronizer, so the
+# held configuration is stable for at least one core period before it is
+# sampled. We therefore bound both to one core period rather than cut them.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold between the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

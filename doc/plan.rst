@@ -166,13 +166,16 @@ last toggle it has seen, and applies the held configuration when the
 synchronizer output differs from it. During a core reset the applied
 configuration is held at its defaults and the last-seen toggle follows the
 synchronizer, so the release of a core reset never looks like an update. A
-pending flag, 0 outside reset, records any toggle change during the reset, and
-the held configuration is applied at the first edge after the reset ends if
-it is set.
+toggle change during the reset sets a pending flag, 0 outside reset, and
+copies the held configuration into a core-side register, since the held
+configuration is stable only at such an edge. The copy is applied at the
+first edge after the reset ends if the flag is set, and an update still in
+the synchronizer then arrives through its own toggle change.
 
 A ring reset returns the positions and the held configuration to their
-defaults and clears the toggle. At the first edge after the reset ends the
-toggle flips once, so the core applies the defaults.
+defaults and clears the toggle, which is itself an update when the toggle
+was 1. At the first edge after the reset ends the toggle flips once, so the
+core applies the defaults.
 
 Each reset pin passes a two-flop synchronizer (``vrf_sync``) and a
 distribution register in the top, and one more register where it is used
@@ -366,9 +369,10 @@ the core reset ends.
 Operand-cache size
 ------------------
 
-``OCACHE_ENTRIES`` is a package parameter (``vrf_pkg``), set after the first
-synthesis to bring the placed design nearest 113,000 cells. The counts for
-each setting tried are in the run records.
+``OCACHE_ENTRIES`` is a package parameter (``vrf_pkg``) and is 14. It was
+chosen from the first synthesis runs as the setting whose placed design is
+nearest 113,000 cells. The counts for each setting tried are in the run
+records.
 
 RTL freeze and outline
 ----------------------

@@ -131,6 +131,7 @@ module skive_vrf_model
 
   logic [2:0]              applied_config;
   logic                    config_pending;
+  logic [2:0]              pending_config;
   logic [SLICES-1:0]       collision;
 
   // Ring domain
@@ -529,6 +530,9 @@ module skive_vrf_model
     refill_out_known = 1'b0;
 
     applied_config = CONFIG_DEFAULT;
+    if (config_seen) begin
+      pending_config = held_config;
+    end
     config_pending = config_pending || config_seen;
     collision <= '0;
     core_known = 1'b1;
@@ -572,8 +576,11 @@ module skive_vrf_model
       address_stage = grant_stage;
       issue(config_now);
 
-      if (config_pending || config_seen) begin
+      // An update pending from the reset is applied as it was seen then.
+      if (config_seen) begin
         applied_config = held_config;
+      end else if (config_pending) begin
+        applied_config = pending_config;
       end
       config_pending = 1'b0;
     end
@@ -690,6 +697,7 @@ module skive_vrf_model
     refill_stage_ecc = '0;
     applied_config = CONFIG_DEFAULT;
     config_pending = 1'b0;
+    pending_config = CONFIG_DEFAULT;
     collision <= '0;
 
     shift_strobe = 1'b0;

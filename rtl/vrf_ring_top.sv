@@ -1,8 +1,11 @@
 // Top node of the configuration ring and the core side of the update. The
 // ring side holds positions 0 to 2, the held configuration and a toggle that
 // flips on each update and once after a ring reset. The core side applies the
-// held configuration when the synchronized toggle changes, and a change seen
-// during a core reset is kept in a pending flag until the reset ends.
+// held configuration when the synchronized toggle changes. A change seen
+// during a core reset copies the held configuration into a core-side
+// register and sets a pending flag, and that copy is applied when the reset
+// ends, so that an update still in the synchronizer at the release is
+// applied only when its own toggle arrives.
 module vrf_ring_top (
   input  logic ring_clk,
   input  logic ring_rst_n,
@@ -35,6 +38,7 @@ module vrf_ring_top (
   logic       toggle_seen;
   logic       toggle_change;
   logic       pending;
+  logic [2:0] held_core;
   logic [2:0] applied;
 
   // strobes and data at the ring's edge of entry
@@ -119,12 +123,21 @@ module vrf_ring_top (
     end
   end
 
-  // held is stable whenever the synchronized toggle differs from the last seen one
+  // held is sampled only where the synchronized toggle differs from the last
+  // seen one, since that is the only edge at which it is known to be stable
+  always_ff @(posedge core_clk) begin
+    if (toggle_change) begin
+      held_core <= held;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       applied <= DEFAULTS;
-    end else if (toggle_change | pending) begin
+    end else if (toggle_change) begin
       applied <= held;
+    end else if (pending) begin
+      applied <= held_core;
     end
   end
 

@@ -125,4 +125,4 @@ reason = "the update toggle of the ring crosses to core_clk through a two-flop s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.held"]
-reason = "held configuration, loaded into the core when the synchronized toggle changes"
+reason = "held configuration, loaded into the core-side copy and the applied configuration only at an edge where the synchronized toggle changes, so it has been stable for at least one core period"
