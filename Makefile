@@ -10,11 +10,11 @@ SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
 .PHONY: check lock bench early floorplan-check floorplan-check-fault model \
-	slice top xcheck late-capture scanshift scanshift-eco flat-timing flat-timing-eco targets targets-eco signoff eco-src eco-synth eco-patch eco-route eco-count handoff clean
+	slice top xcheck late-capture ring-update scanshift scanshift-eco flat-timing flat-timing-eco targets targets-eco signoff eco-src eco-synth eco-patch eco-route eco-count handoff clean
 
 # Landing checks: sources, bench, coverage and mutants at both levels, the
 # slice placed, its floorplan and scan targets, early sign-off at both levels
-check: lock bench floorplan-check floorplan-check-fault early
+check: lock bench floorplan-check floorplan-check-fault early ring-update
 
 lock:
 	signoff lock
@@ -49,9 +49,11 @@ early: $(SLICE_PLACED) $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED)
 	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v
 
-# Floorplan and scan targets of the placed slice; the top once it is placed
+# Floorplan and scan targets of the placed slice; the top once it is placed.
+# CI accepts the slice's missed utilization only through its row in
+# signoff/pending, and any other failure still stops it.
 floorplan-check: $(SLICE_PLACED)
-	CHECK_LEVEL=vrf_slice CHECK_ODB=$(SLICE_PLACED) CHECK_CONFIG=flow/vrf_slice/config.mk \
+	CHECK_ACCEPT_PENDING=1 CHECK_LEVEL=vrf_slice CHECK_ODB=$(SLICE_PLACED) CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 floorplan-check-top:
@@ -62,12 +64,19 @@ floorplan-check-top:
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	@echo "floorplan check failed on the top with a merged copy, as it must"
 
-# The check must fail on a slice with a turned macro and a cut scan link.
+# The check must fail on a slice with a turned macro and a cut scan link,
+# pending rows or not, and on the slice's utilization once its row is gone.
 floorplan-check-fault: $(SLICE_PLACED)
 	FAULT_ODB=build/floorplan_fault.odb openroad -exit -no_init -no_splash tests/faults/turn_macro.tcl
-	! CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_fault.odb CHECK_CONFIG=flow/vrf_slice/config.mk \
+	! CHECK_ACCEPT_PENDING=1 CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_fault.odb CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	@echo "floorplan check failed on the faulty slice, as it must"
+	grep -v '^slice_utilization\s' signoff/pending > build/pending_without_utilization
+	set -o pipefail; ! CHECK_ACCEPT_PENDING=1 CHECK_PENDING=build/pending_without_utilization \
+	  CHECK_LEVEL=vrf_slice CHECK_ODB=$(SLICE_PLACED) CHECK_CONFIG=flow/vrf_slice/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | tee build/floorplan_utilization_fault.log
+	grep -q '^FAIL utilization: ' build/floorplan_utilization_fault.log
+	@echo "floorplan check failed on the slice's utilization without its pending row, as it must"
 
 # Own checks: four-state power-up, late reset capture, scan shift through
 # every chain
@@ -81,6 +90,13 @@ xcheck:
 late-capture:
 	$(MAKE) -C scripts/late_capture check
 	$(MAKE) -C scripts/late_capture fault
+
+# Configuration update into the core domain, from a bench of its own around
+# the ring's top node. The check must fail on the old copy that loads the
+# held configuration at the first edge after a core reset.
+ring-update:
+	$(MAKE) -C scripts/ring_update check
+	$(MAKE) -C scripts/ring_update fault
 
 scanshift:
 	$(MAKE) -C scripts/scanshift check LEVEL=vrf_slice
@@ -116,7 +132,7 @@ targets-eco:
 
 # Both levels to GDS and every sign-off check, slice first, then the ECO
 # revision on the routed base
-signoff: xcheck late-capture
+signoff: xcheck late-capture ring-update
 	$(MAKE) -C flow slice-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -C flow top-final NUM_CORES=$(NUM_CORES)
@@ -143,8 +159,9 @@ eco-src:
 eco-synth eco-patch eco-route:
 	$(MAKE) -C flow $@ NUM_CORES=$(NUM_CORES)
 
-# ECO size and frozen cells against the routed base, and the check's fault
-# case: 301 cells of the ECO database moved by one site
+# ECO size, frozen cells and clock wiring against the routed base, and the
+# check's fault cases: 301 cells of the ECO database moved by one site, and
+# the wire of one clock net without a new flop removed
 ECO_BASE_ODB := $(TOP_RESULTS)/6_final.odb
 ECO_ODB ?= build/flow/skive_vrf/results/asap7/skive_vrf/eco/6_final.odb
 
@@ -155,6 +172,12 @@ eco-count:
 	! ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=build/eco/fault_too_many.odb \
 	  openroad -exit -no_init -no_splash eco/eco_count.tcl
 	@echo "ECO count failed on 301 moved cells, as it must"
+	FAULT_SOURCE=$(ECO_ODB) FAULT_ODB=build/eco/fault_clock_reroute.odb \
+	  openroad -exit -no_init -no_splash tests/faults/eco_clock_reroute.tcl
+	set -o pipefail; ! ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=build/eco/fault_clock_reroute.odb \
+	  openroad -exit -no_init -no_splash eco/eco_count.tcl | tee build/eco/fault_clock_reroute.log
+	grep -q '^ECO COUNT FAIL: clock net .* was rerouted$$' build/eco/fault_clock_reroute.log
+	@echo "ECO count failed on a rerouted clock net, as it must"
 
 # Hand-off views of both revisions in build/handoff/REVISION: GDS, netlists,
 # SPEF and timing views of both levels, and the constraints by mode. The

@@ -6,12 +6,13 @@
 set level $::env(CHECK_LEVEL)
 set odb_file $::env(CHECK_ODB)
 set config_file $::env(CHECK_CONFIG)
-set failures 0
+set failures {}
 
-proc fail {message} {
+# A failure's key names its row in the pending list, if it may have one.
+proc fail {message {key ""}} {
   global failures
   puts "FAIL $message"
-  incr failures
+  lappend failures $key
 }
 
 proc pass {message} {
@@ -33,10 +34,10 @@ set core [$block getCoreArea]
 
 # Targets of each level
 if {$level == "vrf_slice"} {
-  # The outline built, not the specification's 53%: at 84.24 um the slice
-  # did not route on M2 to M5 (doc/plan.rst, Floorplan). make targets judges
-  # the 53%.
-  set utilization_range {35.0 41.0}
+  # The specification's 53%, in the same window as make targets. The slice
+  # as built (108.0 um tall) misses it, and signoff/pending lists that.
+  set utilization_range {50.0 56.0}
+  set utilization_key slice_utilization
   set macro_master fakeregfile_128x64
   set macro_count 8
   set channel_range {7.0 9.0}
@@ -50,6 +51,7 @@ if {$level == "vrf_slice"} {
   set copies {}
 } elseif {$level == "skive_vrf"} {
   set utilization_range {0.0 100.0}
+  set utilization_key ""
   set macro_master vrf_slice
   set macro_count 4
   set channel_range {0.0 12.0}
@@ -96,7 +98,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 lassign $utilization_range low high
 if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization: %.1f%% is outside %.0f to %.0f%%" $utilization $low $high]
+  fail [format "utilization: %.1f%% is outside %.0f to %.0f%%" $utilization $low $high] $utilization_key
 } else {
   pass [format "utilization: %.1f%%" $utilization]
 }
@@ -398,8 +400,50 @@ if {$copy_count == 0} {
   pass "copies: $copy_count copies of [lindex $counts 0] flops"
 }
 
-if {$failures > 0} {
-  puts "FLOORPLAN CHECK FAIL $level: $failures failures"
+if {[llength $failures] == 0} {
+  puts "FLOORPLAN CHECK PASS $level"
+  exit 0
+}
+
+# Pending rows: the key, then whitespace and the reason
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_name $::env(CHECK_PENDING)
+  set pending_file $pending_name
+} else {
+  set pending_name signoff/pending
+  set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] $pending_name]
+}
+set pending_keys {}
+if {[file exists $pending_file]} {
+  set pending_channel [open $pending_file]
+  foreach line [split [read $pending_channel] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> row_key]} {
+      lappend pending_keys $row_key
+    }
+  }
+  close $pending_channel
+} else {
+  puts "FAIL no pending list $pending_file"
+}
+
+set unlisted 0
+foreach key [lsort -unique $failures] {
+  if {$key != "" && [lsearch -exact $pending_keys $key] >= 0} {
+    puts "pending: $key (listed in $pending_name)"
+  }
+}
+foreach key $failures {
+  if {$key == "" || [lsearch -exact $pending_keys $key] < 0} {
+    incr unlisted
+  }
+}
+if {$unlisted > 0} {
+  puts "FLOORPLAN CHECK FAIL $level: [llength $failures] failures, $unlisted not listed in $pending_name"
   exit 1
 }
-puts "FLOORPLAN CHECK PASS $level"
+if {[info exists ::env(CHECK_ACCEPT_PENDING)] && $::env(CHECK_ACCEPT_PENDING) == "1"} {
+  puts "floorplan check: FAIL, accepted through $pending_name"
+  exit 0
+}
+puts "FLOORPLAN CHECK FAIL $level: [llength $failures] failures, all listed in $pending_name, not accepted without CHECK_ACCEPT_PENDING=1"
+exit 1

@@ -1,7 +1,7 @@
 # Skive-VRF top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 17000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1,7 +1,7 @@
 # Skive-VRF slice: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 24000
 
 [limits]
 ir_drop_pct = 1.0

@@ -74,17 +74,21 @@ rests on the kit's typical-only views.
 | select loop margin | at least 100 ps setup slack at SS after routing | not met: build 10 routed at -109.3 ps (flat timing and sign-off agree) from +0.01 ps after the repair at global route, the routed wires in the loop's area carrying about 22% more capacitance than estimated; sized on the extraction it reaches +10.0 ps (est., not yet routed); the first top routed at -61.5 ps; the ECO's netlist patch takes about 48 ps more (placement parasitics, scratch top); every attempt is in `doc/loop_closure.rst` | `runs/2026-12-26-top-route-8.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-26-eco-patch-3.rst`, `runs/2026-12-27-top-route-repair.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
+| cells per level | about 24,000 a slice and 17,000 of the top's own; sign-off's size check allows 1.5 times that in the synthesized netlist, buffers and ties aside | slice 18,217 (22,462 with buffers and ties) of at most 36,000; top 24,556 (26,912) of at most 25,500, which is 44% over the 17,000 planned; ECO revision 24,596 (27,000); the size check passes at every level | `signoff run --only size` on the synthesis of this commit's RTL |
 | cells | about 113,000 with 36 macros | 127,505 routed (4 x 23,381 slice + 33,981 top, without fill, decap and taps), 12.8% over, not met; 36 macros | `make targets` on build 10 |
 | SLVT | at most 25% of cells | slice 15.1%, top 17.7%, block 15.8% (routed) | `make targets` on build 10 |
-| slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check`, `runs/2026-12-25-slice-columns.rst` |
+| slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check` (fails, accepted in CI through `signoff/pending`), `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
 | static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
 | DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, and DRC passes on its 160 of 799 windows since the slice's bank-macro vias have one cut row and its 44 narrower vias at the macros' edges are removed (before them, 508 M4.W.3 and then 26 M4.W.3 and 16 M4.S.2 markers that the slice's own sample had missed); ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
 | ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests pass; DRC passes since the slice's macro-edge vias are gone; sign-off OPEN with 26 checks passed, every miss a listed pending item | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
-The project's own checks: the floorplan and scan check passes on the placed
-108.0 um slice (37.7%, both chains traced); the scan-shift simulation
+The project's own checks: the floorplan and scan check fails on the placed
+108.0 um slice's utilization (37.7% against the specification's 53%, judged
+50 to 56% as in `make targets`), which CI accepts only through the listed
+`slice_utilization` row of `signoff/pending`, and passes the other targets
+(macros, keep-outs, pin sides, orientation, both chains traced, layers); the scan-shift simulation
 passes through every chain of build 10 (the top's 4,391 and 33 flops of its
 own, and the slices' 3,349 on four chains) and failed on its broken copy;
 flat timing of build 10 with its four routed slices
@@ -134,6 +138,7 @@ Other targets:
 | `make slice`, `make top` | each level through placement |
 | `make xcheck` | four-state power-up simulation in Icarus |
 | `make late-capture` | bench runs `late_core` and `late_ring` in Verilator, with each reset synchronizer capturing the release one edge late, and their fault case |
+| `make ring-update` | bench runs `two_updates` and `plain` of the ring's top node in Verilator, with every change of the applied configuration checked against a held value stable for one core period, and their fault case on the old core side |
 | `make scanshift` | scan shift through every chain of both routed levels |
 | `make flat-timing` | flat timing of the routed block in `sta`, both modes at SS and FF, and its fault case |
 | `make targets` | the specification's targets that sign-off does not judge (slice utilization, SLVT share, cell and macro count, loop margin, clock insertion across the levels, summed IR drop), and its fault case |
