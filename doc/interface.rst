@@ -192,8 +192,9 @@ Select, grant and cancel
 In each cycle every half picks its oldest micro-op whose sources are all ready.
 The port grant then decides each pick's outcome in the same cycle:
 
-1. A source *hits* when the operand cache holds its tag. A source that is valid, is the first source of the micro-op with
-   its physical register, and does not hit *needs a read* of its row.
+1. A source *hits* when the operand cache holds its tag. A source that is
+   valid, is the first valid source of the micro-op with its physical
+   register, and does not hit *needs a read* of its row.
 2. A pick *conflicts with itself* when two of its sources that need a read
    fall in the same bank pair (their rows then differ). Such a pick *claims*
    only the bank pair of the lowest such source. Any other pick claims the bank
@@ -227,9 +228,9 @@ data outputs hold their last values.
 Operand cache
 ~~~~~~~~~~~~~
 
-The operand cache has ``OCACHE_ENTRIES`` slots (the value is in the plan), each
-with a tag. Bank reads fill slots, at most two a cycle, taken in this order
-until two are taken:
+The operand cache has 14 slots (``OCACHE_ENTRIES``), each with a tag. Bank
+reads fill slots, at most two a cycle, taken in this order until two are
+taken:
 
 1. the conflict fills of the cycle, the older pick's first;
 2. the reads of granted picks, the older pick's sources 0 to 2, then the
@@ -323,8 +324,14 @@ last at position 0.
 The core applies an updated configuration at the third or fourth
 ``core_clk`` edge after the ``ring_clk`` edge at which the update acts, because
 the update crosses a two-flop synchronizer. Software must not rely on the exact
-edge, and changes the configuration only while the queue is empty. A collision bit set in the core is
-visible to a capture from the third ``ring_clk`` edge after it is set.
+edge, and changes the configuration only while the queue is empty.
+
+A collision bit is set at the edge that writes port 0, which ends cycle
+``t+2`` for writebacks in cycle ``t+1``. ``status_clear`` takes effect on the
+bits two ``core_clk`` edges after the edge at which the core applies it, and
+stops two edges after the edge at which the core removes it. A change of a
+collision bit is seen by a capture that acts at the third or fourth
+``ring_clk`` edge after the change. Software must not rely on the exact edge.
 
 Resets
 ------
@@ -346,7 +353,8 @@ the pin changes. A sender must therefore count from the pin's change: it may
 present a transfer to be sampled from the sixth edge after the rise.
 Transfers sampled at edges 1 to 4 after a fall (up to the fifth edge after the
 pin's change) are lost with the rest of the state, except that a writeback
-then may or may not be written into its bank pair.
+then may or may not be written into its bank pair, and a refill beat sampled
+at edges 1 to 3 still appears on ``refill_out_*`` two cycles later.
 
 Core reset alone empties the queue and the operand cache, clears every
 pipeline stage (no operand, lane or refill beat in flight appears after it),
@@ -359,14 +367,18 @@ are ignored. The data outputs (``operand_data``, ``lane_payload``,
 edge until their next valid cycle. ``dispatch_ready`` can rise after edge 5 of the release, so the
 first dispatch is accepted at edge 6.
 
-A ring update whose core side is seen while the core is in reset is not lost:
-the core applies the held configuration when its reset ends. If no update
-arrives during the reset, the core keeps its defaults until the next update.
+When the core side of a ring update is seen while the core is in reset, the
+core applies the configuration of the last such update when its reset ends.
+An update whose toggle is still in the synchronizer at the release is applied
+when it arrives, at the third or fourth ``core_clk`` edge after its
+``ring_clk`` edge. If no update arrives during the reset, the core keeps its
+defaults until the next update.
 
 Ring reset alone returns the ring positions and the held configuration to
-their defaults, ignores the ring strobes while it acts, and issues one update
-when it ends, so that the core applies the defaults. ``ring_out_data`` is 0
-while it acts.
+their defaults and ignores the ring strobes while it acts. It issues an
+update at edge 5 after the rise, so that the core applies the defaults. It may
+also issue one at edge 5 after the fall, so the core may apply the defaults
+from then on. ``ring_out_data`` is 0 while it acts.
 
 Minimum lengths: ``core_rst_n`` low for 16 ``core_clk`` cycles, and
 ``ring_rst_n`` low for 8 ``ring_clk`` cycles. At power-up both resets are
@@ -389,6 +401,6 @@ two writebacks to one bank pair in one slice     port 0 is written and the colli
 writeback and read of one row at one edge        excluded by the wakeup rules; never happens
 two dispatches in one cycle                      half 0's micro-op is older
 ring strobes in one cycle                        capture, else shift, else update
-ring update during a core reset                  applied when the core reset ends
+ring update during a core reset                  applied at the release, or on arrival if still in the synchronizer
 access at the first edge after a reset           accepted from edge 5 of the release, a dispatch from edge 6
 ================================================ ================================================================
