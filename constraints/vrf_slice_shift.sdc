@@ -6,9 +6,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan_en is held high for the whole shift, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 # At the top the clock pins are driven by the trunk buffers. The timing
 # views are written with ::skive_views set and leave the clock ports
@@ -44,6 +41,22 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
+
+# Scan enable
+# scan_en is left free in this mode, so that its paths into the SE pins of
+# the scan flops and the clock gates of both clocks are timed. The tester
+# changes it with the same 40% of the shift period as the scan ports, so a
+# single cycle is enough and no multicycle is set. It is referred to each
+# clock that samples it. A change launched against one clock is not timed
+# into the other clock's flops, because those see it against their own
+# clock, and the crossing's one-core-period bound would otherwise apply to
+# a static test input.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Functional ports keep their functional budgets
 set writeback_ports [get_ports writeback_*]

@@ -210,7 +210,10 @@ clock             period                     registers
 ``ring_clk``      10 ns                      ring nodes, ring reset synchronizer
 ================= ========================== ===============================================
 
-In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Clock gates
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Its
+constraints leave ``scan_en`` free, with 40% of the shift period against
+each clock, so that its paths into the scan flops' ``SE`` pins and the clock
+gates are timed at both levels. Clock gates
 are the kit's ICG cell behind ``vrf_clock_gate``, with its test enable on
 ``scan_en``. SRAMs sit behind ``vrf_payload_ram`` and ``vrf_bank_ram``, and
 synchronizers behind ``vrf_sync``.

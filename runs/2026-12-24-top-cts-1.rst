@@ -27,7 +27,11 @@ design:
   clock crossing into the ring flops (-61 ns of hold at
   ``u_ring.announce/SE``). Limited to ``core_clk`` it left the ring flops'
   ``SE`` under the crossing's one-period bound, which missed by 1.16 ns. The
-  flow now drops ``scan_en`` into ``ring_clk``; the shift mode signs it off.
+  flow now drops ``scan_en`` into ``ring_clk``. The shift mode's
+  constraints then held ``scan_en`` at 1 by case analysis, so these paths
+  were not timed in sign-off either; they are timed in the shift mode since
+  its constraints leave ``scan_en`` free (commit of 2026-12-27, scan enable
+  timed in the shift mode).
 
 Balance
 -------

@@ -26,24 +26,10 @@ MACRO_LIBERTY := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLD
 platform_list = $(shell env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -s --no-print-directory \
   -f $(PLATFORM)/config.mk PLATFORM_DIR=$(PLATFORM) ASAP7_USE_VT="LVT RVT SLVT" \
   --eval 'list: ; @echo $$($(1))' list)
-mended = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(OUT)/liberty/$(notdir $(lib)),$(lib)))
-LIBERTY_slow = $(call mended,$(call platform_list,WC_NLDM_LIB_FILES)) $(MACRO_LIBERTY)
-LIBERTY_fast = $(call mended,$(call platform_list,BC_NLDM_LIB_FILES)) $(MACRO_LIBERTY)
-MENDED = $(filter $(OUT)/liberty/%,$(LIBERTY_slow) $(LIBERTY_fast))
+LIBERTY_slow = $(call platform_list,WC_NLDM_LIB_FILES) $(MACRO_LIBERTY)
+LIBERTY_fast = $(call platform_list,BC_NLDM_LIB_FILES) $(MACRO_LIBERTY)
 
 SESSIONS := func-slow func-fast shift-slow shift-fast
-
-# The kit's clock gate passes no rising edge in OpenSTA once scan_en holds it
-# open, because the condition on its falling arc from CLK to GCLK then
-# disables the unconditional rising arc. Every register behind a gate would
-# go untimed in the shift mode, so the sessions read copies of the SEQ
-# libraries without that condition.
-$(OUT)/liberty/%.lib: $(PLATFORM)/lib/NLDM/%.lib
-	@mkdir -p $(@D)
-	@part=$@.$$$$; \
-	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $$part; \
-	if cmp -s $< $$part; then echo "flat_timing: FAIL (no clock gate arc to mend in $<)"; rm $$part; exit 1; fi; \
-	mv $$part $@
 
 .PHONY: check fault inputs clean $(SESSIONS)
 
@@ -65,7 +51,7 @@ check: inputs
 	if [ $$status -ne 0 ]; then echo "flat_timing: FAIL (figures measured: $(OUT)/summary.txt)"; exit 1; fi
 	@echo "flat_timing: PASS ($(OUT)/summary.txt)"
 
-$(SESSIONS): inputs $(MENDED)
+$(SESSIONS): inputs
 	@mkdir -p $(OUT)/$@
 	@echo "flat_timing: $@ started, log in $(OUT)/$@/sta.log"
 	@FLAT_MODE=$(word 1,$(subst -, ,$@)) FLAT_CORNER=$(word 2,$(subst -, ,$@)) \
@@ -82,7 +68,8 @@ $(SESSIONS): inputs $(MENDED)
 	exit $$status
 
 # The same sessions with core_clk overconstrained must fail setup in the
-# functional mode at the slow corner.
+# functional mode at the slow corner, and with scan_en given too late an
+# input delay they must fail its setup in the shift mode.
 FAULT := $(OUT)/fault
 
 fault: inputs
@@ -92,6 +79,12 @@ fault: inputs
 	@grep -q '^flat_timing: FAIL (func slow: setup slack' $(FAULT)/func-slow/sta.log \
 	  || { echo "fault: FAIL (the check did not fail on func slow setup)"; exit 1; }
 	@echo "fault: PASS (the check failed on setup with core_clk overconstrained)"
+	@if $(MAKE) --no-print-directory check OUT=$(FAULT)_scan_en \
+	  EXTRA_SDC=$(ROOT)/tests/cases/flat_timing/scan_en_late.sdc; then \
+	  echo "fault: FAIL (the check passed with scan_en too late for the shift period)"; exit 1; fi
+	@grep -q '^flat_timing: FAIL (.*scan en setup slack' $(FAULT)_scan_en/shift-slow/sta.log \
+	  || { echo "fault: FAIL (the check did not fail on scan_en setup in the shift mode)"; exit 1; }
+	@echo "fault: PASS (the check failed on scan_en setup with scan_en too late)"
 
 clean:
 	rm -rf $(OUT)

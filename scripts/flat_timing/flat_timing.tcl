@@ -162,6 +162,23 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -sort_by_slack {*}$report_options > $out/$check.rpt
 }
 
+# Scan enable
+# In the shift mode scan_en is free, and its paths end at the SE pins of the
+# scan flops and at the clock gates of both clocks, slices included.
+if {$mode eq "shift"} {
+  set scan_en [get_ports scan_en]
+  set ends [get_fanout -from $scan_en -endpoints_only -flat]
+  if {![llength $ends]} { stop "scan_en reaches no endpoint" }
+  figure scan_en_endpoints_${corner} [llength $ends]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from $scan_en -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { stop "no $check paths from scan_en" }
+    set slack(scan_en_$check) [ns [get_property [lindex $paths 0] slack]]
+    figure scan_en_${check}_slack_${corner}_ns $slack(scan_en_$check)
+    report_checks -from $scan_en -path_delay $delay {*}$report_options > $out/scan_en_$check.rpt
+  }
+}
+
 # Select loop
 # Registers of the queue halves, the age matrix, the cache tags and the
 # select and grant logic, named by their RTL instance after flat synthesis.
@@ -228,8 +245,10 @@ file rename -force $out/figures.txt.part $out/figures.txt
 
 # Verdict
 set violations {}
-foreach check {setup hold} {
-  if {$slack($check) < 0} { lappend violations "$check slack $slack($check) ns" }
+foreach check {setup hold scan_en_setup scan_en_hold} {
+  if {[info exists slack($check)] && $slack($check) < 0} {
+    lappend violations "[string map {_ { }} $check] slack $slack($check) ns"
+  }
 }
 if {[llength $violations]} { stop [join $violations ", "] }
 puts "flat_timing: PASS ($mode $corner)"
