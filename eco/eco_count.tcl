@@ -15,6 +15,8 @@ foreach name {ECO_BASE_ODB ECO_ODB} {
 }
 set limit 300
 
+source [file join [file dirname [info script]] clock_nets.tcl]
+
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE_ODB)
 set base [[$base_db getChip] getBlock]
@@ -208,6 +210,76 @@ foreach name $added {
   }
 }
 puts "clock tree: [llength $tree] buffers and inverters checked, $changed changes"
+
+# Clock wiring
+# Every clock net of the base keeps its wire shape for shape. The leaves
+# that gained a new flop's clock pin are routed again and left out. The
+# shapes are compared as sorted lists, so an unchanged wire written back
+# in another order still matches.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return none
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      set via ""
+      if {[$shape isVia]} {
+        if {[$shape getTechVia] != "NULL"} {
+          set via [[$shape getTechVia] getName]
+        } else {
+          set via [[$shape getVia] getName]
+        }
+      }
+      lappend shapes [list [[$path_shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $via]
+    }
+  }
+  $paths -delete
+  $path -delete
+  $path_shape -delete
+  return [list wire [lsort $shapes]]
+}
+
+set leaves [dict create]
+foreach name [clock_leaves $eco $added] {
+  dict set leaves $name 1
+}
+set compared 0
+set wired 0
+set rerouted 0
+foreach name [clock_nets $base] {
+  if {[dict exists $leaves $name]} {
+    continue
+  }
+  set net [$base findNet $name]
+  set other [$eco findNet $name]
+  if {$other == "NULL"} {
+    lappend failures "clock net $name is gone"
+    incr rerouted
+    continue
+  }
+  set shapes [wire_shapes $net]
+  if {$shapes ne "none"} {
+    incr wired
+  }
+  if {$shapes ne [wire_shapes $other]} {
+    lappend failures "clock net $name was rerouted"
+    incr rerouted
+  }
+  incr compared
+}
+puts "clock wiring: $compared clock nets compared ($wired of them wired in the base),\
+  [dict size $leaves] leaves of new flops left out, $rerouted rerouted"
+if {$wired == 0} {
+  lappend failures "the base has no clock net with a wire, so the clock wiring was not compared"
+}
 
 if {[llength $failures]} {
   foreach failure $failures {

@@ -172,8 +172,18 @@ eco-patch:
 	  --out $(ECO_BUILD)/fault_patch.tcl --report $(ECO_BUILD)/fault_patch.txt
 	@echo "ECO patch check failed on the wrong points file, as it must"
 
+# The ECO route starts from a copy of the routed base with every clock wire
+# FIXED, so that the detailed router keeps the frozen clock tree as it is.
+ECO_RESULTS := $(BUILD)/skive_vrf/results/asap7/skive_vrf/eco
+
 eco-route: $(SLICE_MERGE_GDS)
+	mkdir -p $(ECO_BUILD) $(ECO_RESULTS)
+	CLOCK_NETS_DB=$(TOP_RESULTS)/6_final.odb CLOCK_NETS_LIST=$(ECO_BUILD)/clock_nets.txt \
+	  openroad -exit -no_init -no_splash $(ROOT)/eco/clock_nets.tcl
+	openroad -python -no_init -no_splash -exit $(ROOT)/eco/clock_wires_fixed.py \
+	  $(TOP_RESULTS)/6_final.odb $(ECO_BUILD)/clock_nets.txt $(ECO_RESULTS)/5_0_clock_fixed.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_clock_fixed.sdc
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
-	  ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_SCRIPTS=$(ROOT)/eco ECO_BASE_STAGE=../base/6_final \
+	  ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_SCRIPTS=$(ROOT)/eco ECO_BASE_STAGE=5_0_clock_fixed \
 	  ECO_REROUTE_MARGIN=20
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds

@@ -64,6 +64,7 @@ if {$markers > 0} {
   set round_args [concat $::all_args [list -droute_end_iter 8]]
   for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
     set removed 0
+    set fixed 0
     foreach name $nets {
       set net [$block findNet $name]
       if {$net == "NULL"} {
@@ -73,13 +74,19 @@ if {$markers > 0} {
         utl::warn FLW 921 "route cleanup: no net $name"
         continue
       }
+      # A FIXED wire was frozen on purpose (the clock tree of an ECO), so it
+      # stays, and its markers are left to the nets around it.
+      if {[$net getWireType] eq "FIXED"} {
+        incr fixed
+        continue
+      }
       set wire [$net getWire]
       if {$wire != "NULL"} {
         odb::dbWire_destroy $wire
         incr removed
       }
     }
-    utl::info FLW 922 "route cleanup round $round: wires of $removed nets removed"
+    utl::info FLW 922 "route cleanup round $round: wires of $removed nets removed, $fixed FIXED nets kept"
     file delete $drc_report
     if {[catch {detailed_route {*}$round_args} message]} {
       utl::warn FLW 923 "route cleanup round $round stopped: $message"

@@ -146,8 +146,8 @@ Other targets:
 | `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/eco`: GDS, netlists and SPEF of both levels, the abstracts (LEF, Liberty at SS, TT and FF), and the SDC by mode (`doc/integration.rst`) |
 | `make scanshift-eco`, `make flat-timing-eco`, `make targets-eco` | the same own checks on the ECO revision |
 | `make eco-src` | the ECO revision's sources: a copy of the base with the patches in `eco/` applied |
-| `make eco-synth`, `make eco-patch`, `make eco-route` | the ECO revision on the routed base: the patched sources synthesized with the top's settings, the netlist patch with its self-check and fault case, and the patch placed and routed on the base database (flow variant `eco`) |
-| `make eco-count` | cells added, removed, moved and resized by the ECO against the routed base, the slices and the clock tree unchanged (at most 300), and its fault case |
+| `make eco-synth`, `make eco-patch`, `make eco-route` | the ECO revision on the routed base: the patched sources synthesized with the top's settings, the netlist patch with its self-check and fault case, and the patch placed and routed on a copy of the base database whose clock wires are marked FIXED, so that the router keeps the frozen tree (flow variant `eco`) |
+| `make eco-count` | cells added, removed, moved and resized by the ECO against the routed base (at most 300), the slices and the clock tree's cells unchanged, the wire of every clock net unchanged but the leaves that gain the new flops, and its two fault cases (301 cells moved, one clock net rerouted) |
 
 Tools: the machine's `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
