@@ -119,15 +119,17 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 # so the routed database is repaired on an extraction of its own ahead of
 # the filler cells (route_repair.tcl), where the refill valid register also
 # gets its own clock branch (top_refill_clock.tcl). Setup is sized toward
-# 10 ps and hold toward 5 ps, the nets of cells within 1 um of a changed
-# cell are routed again, and the route hands its markers to the cleanup
-# rounds after eight iterations.
+# 10 ps and hold toward 5 ps, the nets of the changed cells and of the
+# cells that abut them are routed again, and the route hands its markers to
+# the cleanup rounds after eight iterations. With the nets of every cell
+# within 1 um the route of build 10 opened 12,253 nets and still held 5,549
+# markers after iteration 6 (runs/2026-12-27-top-route-repair-2.rst).
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export SKIVE_ROUTE_REPAIR_EDITS = $(FLOW_SCRIPTS)/top_refill_clock.tcl
 export SKIVE_ROUTE_REPAIR_END_ITERATION = 8
 export SKIVE_ROUTE_REPAIR_MARGIN = 10
 export SKIVE_ROUTE_REPAIR_HOLD_MARGIN = 5
-export SKIVE_ROUTE_REPAIR_NEAR = 1
+export SKIVE_ROUTE_REPAIR_NEAR = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

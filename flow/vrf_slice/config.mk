@@ -142,10 +142,14 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 
 # Repair after detailed routing
 # The routed slice is repaired on an extraction of its own ahead of the
-# filler cells, by cell sizes only (route_repair.tcl), as the top is.
+# filler cells, by cell sizes only (route_repair.tcl), as the top is. Only
+# the nets of the changed cells and of the cells that abut them are routed
+# again. With the nets of every cell within 1 um, one untouched net was
+# rerouted onto a bank macro's corner and kept two markers through every
+# cleanup round (runs/2026-12-27-slice-route-repair-5.rst).
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export SKIVE_ROUTE_REPAIR_MARGIN = 10
 export SKIVE_ROUTE_REPAIR_HOLD_MARGIN = 5
-export SKIVE_ROUTE_REPAIR_NEAR = 1
+export SKIVE_ROUTE_REPAIR_NEAR = 0
 export SKIVE_ROUTE_REPAIR_END_ITERATION = 8
 
