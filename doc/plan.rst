@@ -211,9 +211,10 @@ clock             period                     registers
 ================= ========================== ===============================================
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Its
-constraints leave ``scan_en`` free, with 40% of the shift period against
-each clock, so that its paths into the scan flops' ``SE`` pins and the clock
-gates are timed at both levels. Clock gates
+constraints leave ``scan_en`` free, 470 ps after ``core_clk`` as in the
+functional mode, so that its paths into the scan flops' ``SE`` pins and the
+clock gates are timed at both levels. Into the ``ring_clk`` flops it is a
+crossing, bounded to one core period. Clock gates
 are the kit's ICG cell behind ``vrf_clock_gate``, with its test enable on
 ``scan_en``. SRAMs sit behind ``vrf_payload_ram`` and ``vrf_bank_ram``, and
 synchronizers behind ``vrf_sync``.

@@ -51,6 +51,14 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# scan_en also reaches the ring_clk flops, across the clocks, so in the
+# shift mode it keeps the functional budget, which meets the crossing's
+# one-core-period bound
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
