@@ -36,7 +36,7 @@ Timing at the ports
 
 Every budget counts from the mean clock arrival at the block's registers and
 assumes a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The budgets are the
-specification's:
+specification's, and the scan budgets are the block's own:
 
 ==================== ======================================
 interface            budget (delay outside the block)
@@ -47,6 +47,8 @@ operands out         470 ps
 writeback in         470 ps
 refill in, out       590 ps, 530 ps
 ring ports           40% of the ring period (4 ns)
+scan_en              470 ps after ``core_clk``, in both modes
+scan chains (shift)  40% of the shift period (4 ns)
 ==================== ======================================
 
 Clocks and resets
@@ -80,6 +82,8 @@ Test
 ----
 
 ``scan_en`` selects the shift mode, in which both clocks run at 100 MHz.
+Its 470 ps also holds in the shift mode, because it reaches the ``ring_clk``
+flops across the clocks, within one core period.
 There are six chains (``scan_in[5:0]``, ``scan_out[5:0]``), listed in the
 plan. Each SDFH stage inverts, so a chain of odd length returns its pattern
 inverted.

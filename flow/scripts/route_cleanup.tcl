@@ -36,28 +36,9 @@ if {$markers > 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_cleanup.odb
   set block [ord::get_db_block]
 
-  # M5 over the macros' pin edges
-  # A register file macro's data pins are 24 nm squares on M4 at its edge,
-  # and its M4 supply bars end 24 nm inside that edge. The router took M5
-  # tracks just inside the edge for two read data nets and reached them by
-  # an M4 jog onto a supply bar, a short that no iteration removed. Those
-  # tracks are blocked before the reroute, in a 0.45 um strip that leaves
-  # the pins' own column free.
-  set m5 [[ord::get_db_tech] findLayer M5]
-  foreach inst [$block getInsts] {
-    if {![string match fakeregfile* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set pin [[$inst findITerm {rdata_out[0]}] getBBox]
-    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
-      odb::dbObstruction_create $block $m5 [expr {[$box xMin] + 48}] [$box yMin] \
-        [expr {[$box xMin] + 500}] [$box yMax]
-    } else {
-      odb::dbObstruction_create $block $m5 [expr {[$box xMax] - 500}] [$box yMin] \
-        [expr {[$box xMax] - 48}] [$box yMax]
-    }
-  }
+  # M5 over the macros' pin edges, if the route before did not lay them
+  source $::env(FLOW_SCRIPTS)/macro_edge_strips.tcl
+
   # Each round stops after eight iterations, so that a round that stalls
   # hands its markers' nets to the next one instead of running to the
   # flow's end iteration. The later value of a repeated option stands.

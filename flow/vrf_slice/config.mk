@@ -140,6 +140,13 @@ export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 
+# The M5 strips over the bank macros' pin edges are laid before the route.
+# Laid only for the marker reroute, they did not stop the main route from
+# taking those tracks: route 10 held eight markers on one read data net at
+# a macro's edge through every cleanup round
+# (runs/2026-12-27-slice-route-10.rst).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/macro_edge_strips.tcl
+
 # Repair after detailed routing
 # The routed slice is repaired on an extraction of its own ahead of the
 # filler cells, by cell sizes only (route_repair.tcl), as the top is. Only
