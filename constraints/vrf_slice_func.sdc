@@ -103,13 +103,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # In the flow only, where scan_en is left free: the tester holds scan_en for
 # many cycles around each change, and sign-off times it in the shift mode at
 # 10 ns, so here it gets eight core_clk cycles for setup instead of one.
-# Into the ring_clk flops scan_en crosses clocks. There the flow drops it:
-# a multicycle from the port overrode the crossing's hold false path and
-# asked for 61 ns of hold, and under the crossing's one-period bound the
-# static input missed setup by 1.16 ns at the top. The shift mode signs
-# these paths off.
+# Into the ring_clk flops scan_en crosses clocks, and the shift mode bounds
+# it to one core period. The flow repairs to the same bound, with the hold
+# cut as on the other crossings. Left out of the flow, the routed slice
+# missed that bound by 166.5 ps at its collision synchronizer's SE pin.
 if {[info exists ::env(SKIVE_FLOW)]} {
   set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
-  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
