@@ -113,6 +113,13 @@ export SKIP_REPORT_METRICS = 1
 export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 
+# The payload macros have the bank macros' pin edges, so the top lays the
+# same M5 strips over them before the route. Laid only by the marker
+# reroute, the strips stood against wires already routed beside them, which
+# sign-off's routing check reads as M5 spacing errors (slice route 10,
+# runs/2026-12-27-slice-route-10.rst).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/macro_edge_strips.tcl
+
 # Repair after detailed routing
 # The loop, the refill bus's repeaters and the grant wires to the slices
 # read worse on the extracted wires than on the global router's estimate,

@@ -143,7 +143,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_cleanup.tcl
 # The M5 strips over the bank macros' pin edges are laid before the route.
 # Laid only for the marker reroute, they did not stop the main route from
 # taking those tracks: route 10 held eight markers on one read data net at
-# a macro's edge through every cleanup round
+# a macro's edge through every cleanup round, and sign-off read 19 M5
+# spacing errors between the strips and wires routed before them
 # (runs/2026-12-27-slice-route-10.rst).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/macro_edge_strips.tcl
 
