@@ -104,6 +104,9 @@ top-route-repair-2         top       detailed   n/a              n/a          n/
 slice-route-repair-5       slice     detailed   n/a              n/a          n/a       n/a      6      one net at a macro corner; stopped
 slice-route-9, edge vias   slice     routed     -18.3            -106.5       +3.6 (FF) 0        0      44 macro-edge vias removed; OPEN
 loop study (scratch RTL)   top       repaired   +185.0 (loop)    not read     n/a       n/a      n/a    37,483 at placement; loop-only repair
+slice-route-10             slice     detailed   n/a              n/a          n/a       n/a      8      read_data[43] at a macro edge, held
+slice-route-10, repair     slice     sized      +10.2 (est.)     0 (est.)     +5.0 est. n/a      n/a    41 cells; route stopped at 7 markers
+slice-route-10, probe      slice     routed     -15.2            -140.0       +1.7 (FF) 0        8      23,454; no repair; scan_en -166.5 shift
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

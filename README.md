@@ -21,10 +21,25 @@ specification's 53% utilization, 106.0 x 84.24 um, in a die of 465.856 x
 above its macro row holds nearly all its logic and runs out of east-west
 tracks, also with the crossbar's selects copied per column group, which made
 it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
-106.0 x 108.0 um, and both die-area goals are open. The slice's last route
-(route 9) is signed off OPEN: its static drop (0.57%), clock checks, DRC,
-LVS and routing pass, and it still misses setup by 18.3 ps on the writeback
-steering and slew on one pin by 4.6 ps (`runs/2026-12-26-slice-route-9.rst`).
+106.0 x 108.0 um, and both die-area goals are open.
+
+Every layout figure below predates three changes, and no layout of this
+commit has been signed off. The core now takes the held configuration
+from the ring only at a synchronized toggle change, through a copy of its
+own at a core reset's release (three flops at the top); the shift mode
+times `scan_en` into the scan flops and clock gates of both clocks; and the
+ECO route keeps the frozen clock tree's wires. The slice's last complete
+route (route 9) was signed off OPEN before them: its static drop (0.57%),
+clock checks, DRC, LVS and routing pass, and it misses setup by 18.3 ps on
+the writeback steering and slew on one pin by 4.6 ps
+(`runs/2026-12-26-slice-route-9.rst`). Its rebuild from an empty build
+folder (route 10) held markers on one read data net at a bank macro's edge,
+and a probe of it, signed off without the repair stage, misses the shift
+mode's bound on `scan_en` into the four `ring_clk` flops by 166.5 ps, which
+the flow had not constrained (`runs/2026-12-27-slice-route-10.rst`). The
+flow now lays the macro-edge strips before the route and constrains that
+crossing; the slice is being built again with both, and the top and the
+ECO revision are then to be rebuilt and signed off on it.
 
 The top is routed on the routed slice's views (build 10,
 `runs/2026-12-26-top-route-8.rst`). Its GDS is now merged from a copy of the
@@ -103,7 +118,14 @@ chain (chain 0 now 4,394 flops), flat timing fails on the loop (-108.9 ps
 at SS), and `make targets-eco` gives the base's results with 127,522 cells
 and the loop at -108.9 ps (`runs/2026-12-26-eco-route-1.rst`). Every check
 that ran its fault case failed on its broken copy; the ECO revision's
-scan-shift fault case did not finish in this session.
+scan-shift fault case did not finish. On this commit, `make ring-update`
+passes and its fault case (the copy that applies the held configuration at
+a reset's release) fails, as it must. Flat timing's measure of the paths
+from `scan_en` and its second fault case, and `make eco-count`'s
+comparison of the clock wires with its new fault case, have not run on
+this design, because no routed top of this commit exists; the clock-wire
+comparison, the FIXED copy of the clock wires and the ECO route were run
+only on the platform's small example block.
 
 ## Layout of the repository
 
@@ -154,6 +176,13 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog and rumur.
 
 ## What is open
+
+* The new layout of both levels and of the ECO revision on this commit's
+  RTL and constraints, and their sign-off (see the status above). The
+  slice's route 10 did not finish (`runs/2026-12-27-slice-route-10.rst`).
+  If the repairs cannot fit `scan_en`'s path into the `ring_clk` flops
+  within the crossing's bound (290 ps from the port beside 470 ps of input
+  delay), `scan_en`'s input budget has to shrink.
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
