@@ -134,3 +134,8 @@ reason = "the update toggle of the ring crosses to core_clk through a two-flop s
 scheme = "qualified"
 from = ["u_ring.held"]
 reason = "held configuration, loaded into the core-side copy and the applied configuration only at an edge where the synchronized toggle changes, so it has been stable for at least one core period"
+
+# scan_en too late for the shift period must fail the shift mode's setup
+[[fault]]
+patch = "tests/faults/scan_en_late_skive_vrf.patch"
+fails = "slack:setup/shift/SS"

@@ -93,3 +93,8 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 scheme = "synchroniser"
 from = ["u_writeback.collision"]
 reason = "the sticky collision bit is read in the ring domain through a two-flop synchronizer"
+
+# scan_en too late for the shift period must fail the shift mode's setup
+[[fault]]
+patch = "tests/faults/scan_en_late_vrf_slice.patch"
+fails = "slack:setup/shift/SS"
