@@ -82,8 +82,8 @@ Test
 ----
 
 ``scan_en`` selects the shift mode, in which both clocks run at 100 MHz.
-Its 470 ps also holds in the shift mode, because it reaches the ``ring_clk``
-flops across the clocks, within one core period.
+Its 470 ps holds in the shift mode too, because the constraints bound its
+paths into the ``ring_clk`` flops, across the clocks, to one core period.
 There are six chains (``scan_in[5:0]``, ``scan_out[5:0]``), listed in the
 plan. Each SDFH stage inverts, so a chain of odd length returns its pattern
 inverted.

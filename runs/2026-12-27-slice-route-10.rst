@@ -124,10 +124,22 @@ What followed
   time, so it is not yet seen to converge.
 * The flow's constraints give ``scan_en`` into the ``ring_clk`` flops the
   shift mode's bound instead of a false path, so that the repairs see it.
-  If repair cannot fit the path into 290 ps beside the hold cell, the
-  input budget of ``scan_en`` is what is left to change.
+* A probe of the top on this commit (the slice's tree views, scratch build
+  folder) shows that the bound cannot be met with one ``scan_en`` for both
+  clocks. At placement, with ideal clocks, the top's ring reset synchronizer
+  meets it by 268 ps, but after the tree the repair stood at -125.2 ps at
+  ``u_ring_reset.u_sync.stage1``'s ``SE`` pin, the launch counting the top's
+  mean clock arrival. ``scan_en`` also reaches the slices' pins 856 to
+  1,130 ps after the clock edge at placement (470 ps outside and 386 to
+  660 ps of the top's tree), where each slice's constraints assume 470 ps,
+  so flat timing of the slices' ``ring_clk`` flops would miss by more. A
+  smaller input budget does not close the slices' share. The ring domain
+  needs a scan enable that reaches it within its own clock: for example
+  ``scan_en`` taken into ``ring_clk`` by a synchronizer of its own at each
+  level, outside the chains, since the tester holds ``scan_en`` for many
+  cycles around each change. That is an RTL and scan change, not made here.
 * The slice was started again from an empty build folder with both
   changes; it had not reached its detailed route at this landing.
 
-Not run: the views, the top on this slice, and a slice that finished the
-repair stage.
+Not run: the slice's routed views, the top on a routed slice of this
+commit, and a slice that finished the repair stage.

@@ -180,9 +180,13 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 * The new layout of both levels and of the ECO revision on this commit's
   RTL and constraints, and their sign-off (see the status above). The
   slice's route 10 did not finish (`runs/2026-12-27-slice-route-10.rst`).
-  If the repairs cannot fit `scan_en`'s path into the `ring_clk` flops
-  within the crossing's bound (290 ps from the port beside 470 ps of input
-  delay), `scan_en`'s input budget has to shrink.
+  The shift mode's bound on `scan_en` into the `ring_clk` flops (one core
+  period, as every crossing has) is missed by 166.5 ps at the routed slice
+  and by 125.2 ps after the top's tree in a probe, and `scan_en` reaches the
+  slices' pins up to 660 ps later than their constraints assume. One
+  `scan_en` for both clocks cannot meet it; the ring domain needs a scan
+  enable of its own clock, such as a synchronizer outside the chains at
+  each level, which is an RTL and scan change still to be made.
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
