@@ -1,6 +1,6 @@
 // Pin activity of every fakeregfile_128x64, counted for the testbench, which clears it each cycle.
-// The scan-shift simulation runs on Icarus, which takes neither the package nor its use from a
-// module, and reads no activity, so it leaves them out (SKIVE_NO_MACRO_ACTIVITY).
+// The scan-shift and four-state simulations run on Icarus, which takes neither the package nor
+// its use from a module, and read no activity, so they leave them out (SKIVE_NO_MACRO_ACTIVITY).
 `ifndef SKIVE_NO_MACRO_ACTIVITY
 package fakeregfile_128x64_activity;
   bit          check_write_pins = 1'b0;

@@ -51,7 +51,7 @@ endif
 # ignores, so they stay in the compile log.
 define compile
 mkdir -p $(1)
-iverilog -g2012 -s skive_vrf_xcheck -o $(1)/xcheck.vvp $(TESTBENCH) $(2) \
+iverilog -g2012 -DSKIVE_NO_MACRO_ACTIVITY -s skive_vrf_xcheck -o $(1)/xcheck.vvp $(TESTBENCH) $(2) \
   $(MACRO_MODELS) $(KIT_MODELS) 2> $(1)/compile.log \
   || { grep -v 'sorry: ifnone' $(1)/compile.log; echo "xcheck: FAIL (no elaboration)"; exit 1; }
 endef
