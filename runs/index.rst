@@ -107,6 +107,7 @@ loop study (scratch RTL)   top       repaired   +185.0 (loop)    not read     n/
 slice-route-10             slice     detailed   n/a              n/a          n/a       n/a      8      read_data[43] at a macro edge, held
 slice-route-10, repair     slice     sized      +10.2 (est.)     0 (est.)     +5.0 est. n/a      n/a    41 cells; route stopped at 7 markers
 slice-route-10, probe      slice     routed     -15.2            -140.0       +1.7 (FF) 0        8      23,454; no repair; scan_en -166.5 shift
+top probe, scan_en         top       tree       -125.2 (SE pin)  not read     n/a       n/a      n/a    slice tree views; repair stopped
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
