@@ -150,8 +150,11 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the lock comparison, the bench with coverage and mutants at both
-levels, the slice flow through placement, the floorplan and scan check and its
-fault case, and early sign-off at both levels (25.0 minutes on this machine from a clean clone at commit `7035a90`, beside other runs).
+levels, the ring update bench and its fault case, the slice flow through
+placement, the floorplan and scan check (which fails only on misses listed in
+`signoff/pending`) and its fault cases, and early sign-off at both levels
+(20.1 minutes on this machine from a clean clone at commit `b3bf3da`, beside
+a layout run).
 Other targets:
 
 | target | what it does |
