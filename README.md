@@ -151,8 +151,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the bench with coverage and mutants at both
 levels, the ring update bench and its fault case, the slice flow through
-placement, the floorplan and scan check (which fails only on misses listed in
-`signoff/pending`) and its fault cases, and early sign-off at both levels
+placement, the floorplan and scan check (whose failure is accepted only for
+misses listed in `signoff/pending`) and its fault cases, and early sign-off at both levels
 (20.1 minutes on this machine from a clean clone at commit `b3bf3da`, beside
 a layout run).
 Other targets:
