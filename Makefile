@@ -65,12 +65,19 @@ floorplan-check-top:
 	@echo "floorplan check failed on the top with a merged copy, as it must"
 
 # The check must fail on a slice with a turned macro and a cut scan link,
-# pending rows or not, and on the slice's utilization once its row is gone.
+# pending rows or not, on a ring_clk flop whose SE is on scan_en, and on the
+# slice's utilization once its row is gone.
 floorplan-check-fault: $(SLICE_PLACED)
 	FAULT_ODB=build/floorplan_fault.odb openroad -exit -no_init -no_splash tests/faults/turn_macro.tcl
 	! CHECK_ACCEPT_PENDING=1 CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_fault.odb CHECK_CONFIG=flow/vrf_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	@echo "floorplan check failed on the faulty slice, as it must"
+	FAULT_ODB=build/floorplan_enable_fault.odb openroad -exit -no_init -no_splash tests/faults/swap_scan_enable.tcl
+	set -o pipefail; ! CHECK_ACCEPT_PENDING=1 CHECK_LEVEL=vrf_slice CHECK_ODB=build/floorplan_enable_fault.odb \
+	  CHECK_CONFIG=flow/vrf_slice/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | tee build/floorplan_enable_fault.log
+	grep -q "^FAIL scan: u_ring.u_collision_sync.* takes SE from 'scan_en', not scan_ring_en" build/floorplan_enable_fault.log
+	@echo "floorplan check failed on a ring_clk flop on scan_en, as it must"
 	grep -v '^slice_utilization\s' signoff/pending > build/pending_without_utilization
 	set -o pipefail; ! CHECK_ACCEPT_PENDING=1 CHECK_PENDING=build/pending_without_utilization \
 	  CHECK_LEVEL=vrf_slice CHECK_ODB=$(SLICE_PLACED) CHECK_CONFIG=flow/vrf_slice/config.mk \

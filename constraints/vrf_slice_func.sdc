@@ -11,11 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en is held low in functional mode. The flow reads this file with
-# SKIVE_FLOW set and leaves scan_en free, so that placement and the repairs
+# The scan enables are held low in functional mode. The flow reads this file
+# with SKIVE_FLOW set and leaves them free, so that placement and the repairs
 # after the tree also see the shift paths into SI and fix their hold.
 if {![info exists ::env(SKIVE_FLOW)]} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_ring_en}]
 }
 
 # Drivers and loads
@@ -96,20 +96,19 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # Hold between the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# Scan enable, a static test input timed like the scan ports
+# Scan enables, static test inputs timed like their clock's scan ports
+# scan_en reaches the core_clk flops and clock gates, scan_ring_en the
+# ring_clk flops.
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 4000 [get_ports scan_ring_en]
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_ring_en]
 
 # In the flow only, where scan_en is left free: the tester holds scan_en for
-# many cycles around each change, and sign-off times it in the shift mode at
-# 10 ns, so here it gets eight core_clk cycles for setup instead of one.
-# Into the ring_clk flops scan_en crosses clocks, and the shift mode bounds
-# it to one core period. The flow repairs to the same bound, with the hold
-# cut as on the other crossings. Left out of the flow, the routed slice
-# missed that bound by 166.5 ps at its collision synchronizer's SE pin.
+# many cycles around each change, and sign-off times it in the shift mode
+# with the 10 ns shift period, so here it gets eight core_clk cycles for
+# setup instead of one.
 if {[info exists ::env(SKIVE_FLOW)]} {
   set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks core_clk]
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks core_clk]
-  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

@@ -42,25 +42,15 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
 
-# Scan enable
-# scan_en is left free in this mode, so that its paths into the SE pins of
-# the scan flops and the clock gates are timed. It is referred to core_clk
-# with the functional mode's 470 ps, which at the shift period needs no
-# multicycle. The ring_clk flops take it across the clocks, so those paths
-# get the crossing's one-core-period bound, which a later input would not
-# meet. The scan flops exist only after scan insertion in the layout, and
-# before that nothing in the ring domain reads scan_en.
-set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+# Scan enables, 40% of the shift period like the chains
+# Each clock's scan flops take their own enable, scan_en those on core_clk
+# and the clock gates, scan_ring_en those on ring_clk, so that no enable
+# path crosses between the clocks. Both are left free here, so that their
+# paths into the SE pins are timed.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set ring_scan_enables {}
-foreach register [all_registers -clock ring_clk -cells] {
-  lappend ring_scan_enables {*}[get_pins -quiet [get_full_name $register]/SE]
-}
-if {[llength $ring_scan_enables]} {
-  set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en] -to $ring_scan_enables
-  # Hold between the asynchronous clocks has no meaning
-  set_false_path -hold -from [get_ports scan_en] -to $ring_scan_enables
-}
+set_input_delay {*}$ring_outside -max 4000 [get_ports scan_ring_en]
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_ring_en]
 
 # Functional ports keep their functional budgets
 set writeback_ports [get_ports writeback_*]

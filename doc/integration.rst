@@ -47,7 +47,8 @@ operands out         470 ps
 writeback in         470 ps
 refill in, out       590 ps, 530 ps
 ring ports           40% of the ring period (4 ns)
-scan_en              470 ps after ``core_clk``, in both modes
+scan_en              470 ps after ``core_clk`` (func), 4 ns (shift)
+scan_ring_en         4 ns after ``ring_clk``
 scan chains (shift)  40% of the shift period (4 ns)
 ==================== ======================================
 
@@ -81,10 +82,11 @@ at which each reset acts and ends are in the interface document.
 Test
 ----
 
-``scan_en`` selects the shift mode, in which both clocks run at 100 MHz.
-Its 470 ps holds in the shift mode too, because the constraints bound its
-paths into the ``ring_clk`` flops, across the clocks, to one core period.
-There are six chains (``scan_in[5:0]``, ``scan_out[5:0]``), listed in the
+``scan_en`` and ``scan_ring_en`` together select the shift mode, in which
+both clocks run at 100 MHz. Each clock has its own enable, timed against
+that clock like its chains: ``scan_en`` for the ``core_clk`` flops and clock
+gates, ``scan_ring_en`` for the ``ring_clk`` flops. The tester sets each
+one at least 6 ns ahead of its clock's next edge. There are six chains (``scan_in[5:0]``, ``scan_out[5:0]``), listed in the
 plan. Each SDFH stage inverts, so a chain of odd length returns its pattern
 inverted.
 

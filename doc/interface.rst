@@ -30,17 +30,18 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============ ===== ====== ============================================================
+============ ===== ====== ====================================================================================
 port         dir   width  meaning
-============ ===== ====== ============================================================
+============ ===== ====== ====================================================================================
 core_clk     in    1      850 MHz in functional mode, 100 MHz in shift mode
 core_rst_n   in    1      core reset, active low, asynchronous at the pin
 ring_clk     in    1      100 MHz, asynchronous to ``core_clk``
 ring_rst_n   in    1      ring reset, active low, asynchronous at the pin
-scan_en      in    1      scan shift enable; 0 in functional mode
+scan_en      in    1      scan shift enable of the ``core_clk`` flops and clock gates; 0 in functional mode
+scan_ring_en in    1      scan shift enable of the ``ring_clk`` flops; 0 in functional mode
 scan_in      in    6      scan chain inputs (chain 0 top ``core_clk``, 1 ring, 2 to 5 slices 0 to 3)
 scan_out     out   6      scan chain outputs, same order
-============ ===== ====== ============================================================
+============ ===== ====== ====================================================================================
 
 Dispatch (south edge)
 ~~~~~~~~~~~~~~~~~~~~~

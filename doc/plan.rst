@@ -137,7 +137,7 @@ ring_out_data             1     this node's ring bit, to the next node
 scan_in, scan_out         2     chain 0 ``core_clk``, chain 1 ``ring_clk``
 ========================= ===== ======================================================================
 
-The slice also has ``core_clk``, ``ring_clk``, ``scan_en`` and the north-edge
+The slice also has ``core_clk``, ``ring_clk``, ``scan_en``, ``scan_ring_en`` and the north-edge
 ports of one slice (``operand_*``, ``writeback_*``), named as at the top.
 
 Lane control
@@ -210,11 +210,14 @@ clock             period                     registers
 ``ring_clk``      10 ns                      ring nodes, ring reset synchronizer
 ================= ========================== ===============================================
 
-In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Its
-constraints leave ``scan_en`` free, 470 ps after ``core_clk`` as in the
-functional mode, so that its paths into the scan flops' ``SE`` pins and the
-clock gates are timed at both levels. Into the ``ring_clk`` flops it is a
-crossing, bounded to one core period. Clock gates
+In ``shift`` mode ``scan_en`` and ``scan_ring_en`` are 1 and both clocks run
+at 100 MHz. Each clock's scan flops take their own enable, ``scan_en`` on
+``core_clk`` and ``scan_ring_en`` on ``ring_clk``, so that no enable path
+crosses between the asynchronous clocks. One enable for both missed the
+crossing's one-core-period bound into the ``ring_clk`` flops by 166.5 ps in
+the slice. The shift constraints leave both free, 4 ns after their own
+clock, so that their paths into the ``SE`` pins and the clock gates are
+timed at both levels. Clock gates
 are the kit's ICG cell behind ``vrf_clock_gate``, with its test enable on
 ``scan_en``. SRAMs sit behind ``vrf_payload_ram`` and ``vrf_bank_ram``, and
 synchronizers behind ``vrf_sync``.

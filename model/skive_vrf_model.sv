@@ -7,6 +7,7 @@ module skive_vrf_model
   input  logic            ring_clk,
   input  logic            ring_rst_n,
   input  logic            scan_en,
+  input  logic            scan_ring_en,
   input  logic [5:0]      scan_in,
 
   input  logic [1:0]      dispatch_valid,
@@ -634,7 +635,7 @@ module skive_vrf_model
       data_strobe = ring_in_data;
     end
 
-    if (scan_en) begin
+    if (scan_ring_en) begin
       ring_known = 1'b0;
       ring_reset_sync = 4'b1111;
     end

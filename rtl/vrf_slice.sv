@@ -11,6 +11,7 @@ module vrf_slice
   input  logic                                        core_rst_n,
   input  logic                                        ring_rst_n,
   input  logic                                        scan_en,
+  input  logic                                        scan_ring_en,
   input  logic [1:0]                                  scan_in,
   output logic [1:0]                                  scan_out,
 
@@ -68,7 +69,8 @@ module vrf_slice
     ring_reset_n <= ring_rst_n;
   end
 
-  // Scan chains are stitched in the flow.
+  // The flow stitches the chains and connects scan_en to the core_clk flops
+  // and scan_ring_en to the ring_clk flops.
   assign scan_out = '0;
 
   vrf_slice_grant u_grant (

@@ -375,6 +375,66 @@ if {$chained != $scan_flops} {
   pass "scan: all $scan_flops scan flops are on a chain"
 }
 
+# Scan enables: each clock's scan flops on their own enable port, and the
+# clock gates on scan_en, through buffers that repair may have added
+proc enable_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+set enable_of_clock [dict create core_clk scan_en ring_clk scan_ring_en]
+set enable_failures 0
+set enables_seen 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $enable_of_clock $clock]} {
+      continue
+    }
+    set wanted [dict get $enable_of_clock $clock]
+  } elseif {[string match ICG* $master_name]} {
+    set wanted scan_en
+  } else {
+    continue
+  }
+  incr enables_seen
+  set port [enable_port [$inst findITerm SE]]
+  if {$port != $wanted} {
+    incr enable_failures
+    if {$enable_failures <= 5} {
+      fail "scan: [$inst getName] takes SE from '$port', not $wanted"
+    }
+  }
+}
+if {$enable_failures > 5} {
+  fail "scan: $enable_failures SE pins in all are not on their clock's scan enable"
+} elseif {$enable_failures == 0} {
+  pass "scan: all $enables_seen SE pins are on their clock's scan enable"
+}
+
 # Register copies that synthesis must keep apart
 set copy_pattern ""
 set copy_count 0

@@ -51,14 +51,6 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
-# scan_en also reaches the ring_clk flops, across the clocks, so in the
-# shift mode it keeps the functional budget, which meets the crossing's
-# one-core-period bound
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -114,7 +106,7 @@ modes = ["shift"]
 output_pct = [0.0, 40.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_ring_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
@@ -135,7 +127,12 @@ scheme = "qualified"
 from = ["u_ring.held"]
 reason = "held configuration, loaded into the core-side copy and the applied configuration only at an edge where the synchronized toggle changes, so it has been stable for at least one core period"
 
-# scan_en too late for the shift period must fail the shift mode's setup
+# Either scan enable too late for the shift period must fail the shift
+# mode's setup
 [[fault]]
 patch = "tests/faults/scan_en_late_skive_vrf.patch"
+fails = "slack:setup/shift/SS"
+
+[[fault]]
+patch = "tests/faults/scan_ring_en_late_skive_vrf.patch"
 fails = "slack:setup/shift/SS"

@@ -57,14 +57,6 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
-# scan_en also reaches the ring_clk flops, across the clocks, so in the
-# shift mode it keeps the functional budget, which meets the crossing's
-# one-core-period bound
-[[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -84,7 +76,7 @@ name = "ring_out_data"
 output_pct = [0.0, 40.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_ring_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
@@ -94,7 +86,12 @@ scheme = "synchroniser"
 from = ["u_writeback.collision"]
 reason = "the sticky collision bit is read in the ring domain through a two-flop synchronizer"
 
-# scan_en too late for the shift period must fail the shift mode's setup
+# Either scan enable too late for the shift period must fail the shift
+# mode's setup
 [[fault]]
 patch = "tests/faults/scan_en_late_vrf_slice.patch"
+fails = "slack:setup/shift/SS"
+
+[[fault]]
+patch = "tests/faults/scan_ring_en_late_vrf_slice.patch"
 fails = "slack:setup/shift/SS"

@@ -56,6 +56,7 @@ module skive_vrf_tb #(
   logic            ring_clk;
   logic            ring_rst_n;
   logic            scan_en;
+  logic            scan_ring_en;
   logic [5:0]      scan_in;
   logic [5:0]      scan_out;
   logic [1:0]      dispatch_valid;
@@ -116,6 +117,7 @@ module skive_vrf_tb #(
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
     .scan_en            (scan_en),
+    .scan_ring_en       (scan_ring_en),
     .scan_in            (scan_in),
     .scan_out           (scan_out),
     .dispatch_valid     (dispatch_valid),
@@ -155,6 +157,7 @@ module skive_vrf_tb #(
     .ring_clk                  (ring_clk),
     .ring_rst_n                (ring_rst_n && !ring_capture_late),
     .scan_en                   (scan_en),
+    .scan_ring_en              (scan_ring_en),
     .scan_in                   (scan_in),
     .dispatch_valid            (dispatch_valid),
     .dispatch_src_valid        (dispatch_src_valid),
@@ -367,7 +370,7 @@ module skive_vrf_tb #(
   int           bank_write_count;
 
   // Input activity of the power run
-  localparam int INPUT_BITS = 1954;
+  localparam int INPUT_BITS = 1955;
 
   logic                  track_inputs;
   logic [INPUT_BITS-1:0] input_last;
@@ -375,7 +378,7 @@ module skive_vrf_tb #(
   logic [INPUT_BITS-1:0] input_fell;
 
   function automatic logic [INPUT_BITS-1:0] input_vector();
-    return {core_rst_n, ring_rst_n, scan_en, scan_in, dispatch_valid, dispatch_src_valid, dispatch_src_preg,
+    return {core_rst_n, ring_rst_n, scan_en, scan_ring_en, scan_in, dispatch_valid, dispatch_src_valid, dispatch_src_preg,
             dispatch_src_ready, dispatch_egroup, dispatch_payload, wakeup_valid, wakeup_preg, wakeup_egroup,
             writeback_valid, writeback_preg, writeback_egroup, writeback_data, refill_in_valid, refill_in_data,
             refill_in_ecc, ring_in_data, ring_in_shift, ring_in_update, ring_in_capture};
@@ -395,12 +398,12 @@ module skive_vrf_tb #(
     int    lsb;
     int    quiet;
 
-    names = '{"core_rst_n", "ring_rst_n", "scan_en", "scan_in", "dispatch_valid", "dispatch_src_valid",
+    names = '{"core_rst_n", "ring_rst_n", "scan_en", "scan_ring_en", "scan_in", "dispatch_valid", "dispatch_src_valid",
               "dispatch_src_preg", "dispatch_src_ready", "dispatch_egroup", "dispatch_payload", "wakeup_valid",
               "wakeup_preg", "wakeup_egroup", "writeback_valid", "writeback_preg", "writeback_egroup",
               "writeback_data", "refill_in_valid", "refill_in_data", "refill_in_ecc", "ring_in_data",
               "ring_in_shift", "ring_in_update", "ring_in_capture"};
-    widths = '{1, 1, 1, 6, 2, 6, 36, 6, 6, 184, 2, 12, 6, 8, 48, 24, 1024, 1, 512, 64, 1, 1, 1, 1};
+    widths = '{1, 1, 1, 1, 6, 2, 6, 36, 6, 6, 184, 2, 12, 6, 8, 48, 24, 1024, 1, 512, 64, 1, 1, 1, 1};
     lsb = INPUT_BITS;
     for (int i = 0; i < names.size(); i++) begin
       lsb -= widths[i];
@@ -2234,8 +2237,10 @@ module skive_vrf_tb #(
       compare_ring_enable = 1'b0;
       check_rules = 1'b0;
       scan_en = 1'b1;
+      scan_ring_en = 1'b1;
       run(2);
       scan_en = 1'b0;
+      scan_ring_en = 1'b0;
       run(2);
 
       // both resets once more, so that every input has risen and fallen, then the idle outputs are compared
@@ -3075,6 +3080,7 @@ module skive_vrf_tb #(
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
+    scan_ring_en = 1'b0;
     scan_in = '0;
     dispatch_valid = '0;
     dispatch_src_valid = '0;

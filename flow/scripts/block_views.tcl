@@ -23,7 +23,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 
 # The views are written from the sign-off constraints, not from the flow's,
-# which leave scan_en free with an eight-cycle exception.
+# which leave the scan enables free and give scan_en an eight-cycle exception.
 unset -nocomplain ::env(SKIVE_FLOW)
 set ::clock_tree_built 1
 set ::skive_views 1

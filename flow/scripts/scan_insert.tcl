@@ -65,7 +65,11 @@ proc clock_port {iterm} {
 }
 
 # Swap
-set scan_enable [scan_net_of $block scan_en]
+# Each clock has its own scan enable, so that the tester times it against
+# that clock and no enable path crosses between the two.
+set enable_of_clock [dict create \
+  core_clk [scan_net_of $block scan_en] \
+  ring_clk [scan_net_of $block scan_ring_en]]
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -89,7 +93,11 @@ foreach inst [$block getInsts] {
       [$inst findITerm $pin] connect $net
     }
   }
-  [$inst findITerm SE] connect $scan_enable
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $enable_of_clock $port]} {
+    utl::error FLW 908 "scan: $name is clocked from '$port', not a known clock port"
+  }
+  [$inst findITerm SE] connect [dict get $enable_of_clock $port]
   incr swapped
 }
 utl::info FLW 902 "scan: $swapped flops swapped for scan flops"

@@ -171,5 +171,5 @@ put_group [list {*}[bits grant_operand_valid 0 6] {*}[bits grant_operand_select 
 put_group [list {*}[bits grant_fill_valid 0 2] {*}[bits grant_fill_slot 0 8] \
   {*}[bits grant_fill_bank 0 4] grant_status_clear core_rst_n] south [expr {$middle + 3.0}]
 put_group [list ring_clk ring_rst_n ring_in_shift ring_in_capture ring_in_data ring_out_data \
-  {scan_in[1]} {scan_out[1]}] south 3.0
+  scan_ring_en {scan_in[1]} {scan_out[1]}] south 3.0
 put_group [list scan_en {scan_in[0]} {scan_out[0]}] south [expr {$die_width - 3.0}]

@@ -258,7 +258,7 @@ for {set half 0} {$half < 2} {incr half} {
 }
 
 set names [list {*}[bits wakeup_valid 0 2] {*}[bits wakeup_preg 0 12] {*}[bits wakeup_egroup 0 6]]
-lappend names core_clk core_rst_n scan_en {*}[bits scan_in 0 6] {*}[bits scan_out 0 6]
+lappend names core_clk core_rst_n scan_en scan_ring_en {*}[bits scan_in 0 6] {*}[bits scan_out 0 6]
 spread $names south [expr {$center - 6.0}] [expr {$center + 6.0}] $south_slots
 
 # West and east edges

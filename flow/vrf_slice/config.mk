@@ -84,8 +84,8 @@ export TNS_END_PERCENT = 100
 
 # Scan
 # Flops are swapped for scan flops and stitched by location after a rough
-# placement. The flow leaves scan_en free in the SDC, so that the shift paths
-# get hold repair as well.
+# placement. The flow leaves the scan enables free in the SDC, so that the
+# shift paths get hold repair as well.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
 export SKIVE_FLOW = 1
 

@@ -68,8 +68,8 @@ $(SESSIONS): inputs
 	exit $$status
 
 # The same sessions with core_clk overconstrained must fail setup in the
-# functional mode at the slow corner, and with scan_en given too late an
-# input delay they must fail its setup in the shift mode.
+# functional mode at the slow corner, and with both scan enables given too
+# late an input delay they must fail the setup of each in the shift mode.
 FAULT := $(OUT)/fault
 
 fault: inputs
@@ -81,10 +81,12 @@ fault: inputs
 	@echo "fault: PASS (the check failed on setup with core_clk overconstrained)"
 	@if $(MAKE) --no-print-directory check OUT=$(FAULT)_scan_en \
 	  EXTRA_SDC=$(ROOT)/tests/cases/flat_timing/scan_en_late.sdc; then \
-	  echo "fault: FAIL (the check passed with scan_en too late for the shift period)"; exit 1; fi
+	  echo "fault: FAIL (the check passed with the scan enables too late for the shift period)"; exit 1; fi
 	@grep -q '^flat_timing: FAIL (.*scan en setup slack' $(FAULT)_scan_en/shift-slow/sta.log \
 	  || { echo "fault: FAIL (the check did not fail on scan_en setup in the shift mode)"; exit 1; }
-	@echo "fault: PASS (the check failed on scan_en setup with scan_en too late)"
+	@grep -q '^flat_timing: FAIL (.*scan ring en setup slack' $(FAULT)_scan_en/shift-slow/sta.log \
+	  || { echo "fault: FAIL (the check did not fail on scan_ring_en setup in the shift mode)"; exit 1; }
+	@echo "fault: PASS (the check failed on the setup of both scan enables when they come too late)"
 
 clean:
 	rm -rf $(OUT)

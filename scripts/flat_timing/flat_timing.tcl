@@ -162,20 +162,23 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -sort_by_slack {*}$report_options > $out/$check.rpt
 }
 
-# Scan enable
-# In the shift mode scan_en is free, and its paths end at the SE pins of the
-# scan flops and at the clock gates of both clocks, slices included.
+# Scan enables
+# In the shift mode both enables are free. scan_en ends at the SE pins of the
+# core_clk scan flops and at the clock gates, scan_ring_en at the SE pins of
+# the ring_clk scan flops, slices included.
 if {$mode eq "shift"} {
-  set scan_en [get_ports scan_en]
-  set ends [get_fanout -from $scan_en -endpoints_only -flat]
-  if {![llength $ends]} { stop "scan_en reaches no endpoint" }
-  figure scan_en_endpoints_${corner} [llength $ends]
-  foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -from $scan_en -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} { stop "no $check paths from scan_en" }
-    set slack(scan_en_$check) [ns [get_property [lindex $paths 0] slack]]
-    figure scan_en_${check}_slack_${corner}_ns $slack(scan_en_$check)
-    report_checks -from $scan_en -path_delay $delay {*}$report_options > $out/scan_en_$check.rpt
+  foreach enable {scan_en scan_ring_en} {
+    set port [get_ports $enable]
+    set ends [get_fanout -from $port -endpoints_only -flat]
+    if {![llength $ends]} { stop "$enable reaches no endpoint" }
+    figure ${enable}_endpoints_${corner} [llength $ends]
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} { stop "no $check paths from $enable" }
+      set slack(${enable}_$check) [ns [get_property [lindex $paths 0] slack]]
+      figure ${enable}_${check}_slack_${corner}_ns $slack(${enable}_$check)
+      report_checks -from $port -path_delay $delay {*}$report_options > $out/${enable}_$check.rpt
+    }
   }
 }
 
@@ -245,7 +248,7 @@ file rename -force $out/figures.txt.part $out/figures.txt
 
 # Verdict
 set violations {}
-foreach check {setup hold scan_en_setup scan_en_hold} {
+foreach check {setup hold scan_en_setup scan_en_hold scan_ring_en_setup scan_ring_en_hold} {
   if {[info exists slack($check)] && $slack($check) < 0} {
     lappend violations "[string map {_ { }} $check] slack $slack($check) ns"
   }

@@ -15,16 +15,18 @@ module scan_shift_tb;
   logic              core_clk = 1'b0;
   logic              ring_clk = 1'b0;
   logic              scan_en = 1'b1;
+  logic              scan_ring_en = 1'b1;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   // Every functional input is left open, so it floats at Z.
   `LEVEL dut (
-    .core_clk (core_clk),
-    .ring_clk (ring_clk),
-    .scan_en  (scan_en),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .core_clk     (core_clk),
+    .ring_clk     (ring_clk),
+    .scan_en      (scan_en),
+    .scan_ring_en (scan_ring_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
   );
 
   always #(PERIOD / 2) core_clk = ~core_clk;

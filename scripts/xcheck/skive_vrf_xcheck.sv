@@ -22,6 +22,7 @@ module skive_vrf_xcheck;
   logic          ring_clk;
   logic          ring_rst_n;
   logic          scan_en;
+  logic          scan_ring_en;
   logic [5:0]    scan_in;
   logic [5:0]    scan_out;
   logic [1:0]    dispatch_valid;
@@ -78,6 +79,7 @@ module skive_vrf_xcheck;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
+    scan_ring_en = 1'b0;
     fork
       #(CORE_RESET_CYCLES * CORE_PERIOD) core_rst_n = 1'b1;
       #(RING_RESET_CYCLES * RING_PERIOD) ring_rst_n = 1'b1;

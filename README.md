@@ -26,20 +26,21 @@ it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
 Every layout figure below predates three changes, and no layout of this
 commit has been signed off. The core now takes the held configuration
 from the ring only at a synchronized toggle change, through a copy of its
-own at a core reset's release (three flops at the top); the shift mode
-times `scan_en` into the scan flops and clock gates of both clocks; and the
-ECO route keeps the frozen clock tree's wires. The slice's last complete
+own at a core reset's release (three flops at the top); each clock's scan
+flops take a scan enable of their own (`scan_en` for `core_clk` and the
+clock gates, `scan_ring_en` for `ring_clk`), which the shift mode times
+against that clock; and the ECO route keeps the frozen clock tree's wires. The slice's last complete
 route (route 9) was signed off OPEN before them: its static drop (0.57%),
 clock checks, DRC, LVS and routing pass, and it misses setup by 18.3 ps on
 the writeback steering and slew on one pin by 4.6 ps
 (`runs/2026-12-26-slice-route-9.rst`). Its rebuild from an empty build
 folder (route 10) held markers on one read data net at a bank macro's edge,
-and a probe of it, signed off without the repair stage, misses the shift
-mode's bound on `scan_en` into the four `ring_clk` flops by 166.5 ps, which
-the flow had not constrained (`runs/2026-12-27-slice-route-10.rst`). The
-flow now lays the macro-edge strips before the route and constrains that
-crossing; the slice is being built again with both, and the top and the
-ECO revision are then to be rebuilt and signed off on it.
+and a probe of it, signed off without the repair stage, missed the shift
+mode's bound on the one `scan_en` of both clocks into the four `ring_clk`
+flops by 166.5 ps (`runs/2026-12-27-slice-route-10.rst`), which the second
+enable removes. The flow now lays the macro-edge strips before the route;
+the slice is being built again, and the top and the ECO revision are then
+to be rebuilt and signed off on it.
 
 The top is routed on the routed slice's views (build 10,
 `runs/2026-12-26-top-route-8.rst`). Its GDS is now merged from a copy of the
@@ -120,8 +121,11 @@ and the loop at -108.9 ps (`runs/2026-12-26-eco-route-1.rst`). Every check
 that ran its fault case failed on its broken copy; the ECO revision's
 scan-shift fault case did not finish. On this commit, `make ring-update`
 passes and its fault case (the copy that applies the held configuration at
-a reset's release) fails, as it must. Flat timing's measure of the paths
-from `scan_en` and its second fault case, and `make eco-count`'s
+a reset's release) fails, as it must. `make floorplan-check` finds every
+scan flop's `SE` on its own clock's enable on the placed slice, and fails
+on a copy with one `ring_clk` flop moved to `scan_en`. Flat timing's measure
+of the paths from both scan enables and its second fault case, and
+`make eco-count`'s
 comparison of the clock wires with its new fault case, have not run on
 this design, because no routed top of this commit exists; the clock-wire
 comparison, the FIXED copy of the clock wires and the ECO route were run
@@ -183,13 +187,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 * The new layout of both levels and of the ECO revision on this commit's
   RTL and constraints, and their sign-off (see the status above). The
   slice's route 10 did not finish (`runs/2026-12-27-slice-route-10.rst`).
-  The shift mode's bound on `scan_en` into the `ring_clk` flops (one core
-  period, as every crossing has) is missed by 166.5 ps at the routed slice
-  and by 125.2 ps after the top's tree in a probe, and `scan_en` reaches the
-  slices' pins up to 660 ps later than their constraints assume. One
-  `scan_en` for both clocks cannot meet it; the ring domain needs a scan
-  enable of its own clock, such as a synchronizer outside the chains at
-  each level, which is an RTL and scan change still to be made.
+  The `ring_clk` flops now take `scan_ring_en`, timed against `ring_clk`,
+  because one `scan_en` for both clocks missed the crossing's one-core-period
+  bound by 166.5 ps at the routed slice and by 125.2 ps after the top's tree
+  in a probe. No routed layout with the second enable exists yet.
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the

@@ -43,8 +43,9 @@ Every line of `summary.txt` is a key and a value. Times are in ns.
 |---|---|
 | `setup_slack_MODE_CORNER_ns` | worst setup slack over every path group, the `set_max_delay` bounds and clock gates included |
 | `hold_slack_MODE_CORNER_ns` | worst hold slack, likewise |
-| `scan_en_endpoints_CORNER` | endpoints that `scan_en` reaches in `shift`: the `SE` pins of the scan flops and the clock gates of both levels |
-| `scan_en_setup_slack_CORNER_ns`, `scan_en_hold_slack_CORNER_ns` | worst setup and hold slack of the paths from `scan_en` in `shift` |
+| `scan_en_endpoints_CORNER` | endpoints that `scan_en` reaches in `shift`: the `SE` pins of the `core_clk` scan flops and the clock gates of both levels |
+| `scan_ring_en_endpoints_CORNER` | endpoints that `scan_ring_en` reaches in `shift`: the `SE` pins of the `ring_clk` scan flops of both levels |
+| `ENABLE_setup_slack_CORNER_ns`, `ENABLE_hold_slack_CORNER_ns` | worst setup and hold slack of the paths from `scan_en` or `scan_ring_en` (`ENABLE`) in `shift` |
 | `loop_setup_slack_slow_ns` | worst setup slack at `slow` in `func` of the paths that start and end at registers of `u_issue0`, `u_issue1`, `u_age`, `u_tags` or `u_select` |
 | `core_clk_insertion_STAT_CORNER_ns` | minimum, mean or maximum (`STAT`) insertion delay of `core_clk` at the flip-flops of both levels, in `func` |
 | `core_clk_skew_CORNER_ns` | the maximum less the minimum of those |
@@ -64,8 +65,8 @@ rising edge, so that the on-chip variation derates do not count as skew.
 session and the cause, on any of these:
 
 * negative setup or hold slack, in any mode at any corner, and in the shift
-  mode on the paths from `scan_en`
-* a shift session in which `scan_en` reaches no endpoint
+  mode on the paths from `scan_en` and from `scan_ring_en`
+* a shift session in which either enable reaches no endpoint
 * a missing netlist, SPEF or Liberty file, or a corner's Liberty set that
   lacks one of the five LVT, RVT and SLVT groups
 * a link that fails, or `vrf_slice` instances other than the four slices
@@ -84,9 +85,9 @@ The specification's 100 ps margin on the select loop is reported, not judged.
 the setup uncertainty of `core_clk` from 35 ps to 600 ps. The target passes
 only if the check fails, with setup slack in the functional mode at the slow
 corner among the reasons. It then runs them again with
-`tests/cases/flat_timing/scan_en_late.sdc`, which gives `scan_en` 9.9 ns of
-the 10 ns shift period, and passes only if the shift mode fails at the slow
-corner on the setup slack of the paths from `scan_en`.
+`tests/cases/flat_timing/scan_en_late.sdc`, which gives both scan enables
+9.9 ns of the 10 ns shift period, and passes only if the shift mode fails at
+the slow corner on the setup slack of the paths from each of them.
 
 ## Differences from sign-off
 
@@ -97,7 +98,7 @@ crossing from `core_clk` into the ring node's synchronizer. Without the bound,
 `sta` times that crossing against a common period of the two clocks, which it
 cannot find.
 
-In the shift mode `scan_en` is free, as in sign-off, so every clock gate
+In the shift mode both enables are free, as in sign-off, so every clock gate
 passes its clock edges. The kit's clock gate (`ICGx1`) passes no rising edge
 in OpenSTA while a constant holds its `SE` or `ENA` at 1, which would leave
 its registers untimed, and no mode sets such a constant.
