@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -224,6 +224,49 @@
+@@ -226,6 +226,49 @@
  ``lane_valid[h]`` and the three ``operand_valid`` of that half are 0, and the
  data outputs hold their last values.
  
@@ -50,7 +50,7 @@
  Operand cache
  ~~~~~~~~~~~~~
  
-@@ -379,6 +422,8 @@
+@@ -392,6 +435,8 @@
  case                                             outcome
  ================================================ ================================================================
  two picks need the same bank pair                the older proceeds; the younger is cancelled, even for the same row

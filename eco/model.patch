@@ -1,6 +1,6 @@
 --- a/model/skive_vrf_model.sv
 +++ b/model/skive_vrf_model.sv
-@@ -106,6 +106,7 @@
+@@ -107,6 +107,7 @@
    int                      fill_pointer;
    tag_t                    fill_tag [8];
    int                      fill_count;
@@ -8,7 +8,7 @@
  
    grant_t                  grant_stage [2];
    grant_t                  address_stage [2];
-@@ -364,7 +365,9 @@
+@@ -366,7 +367,9 @@
      logic [HALF_ENTRIES-1:0] filled [2];
      pick_t                   pick [2];
      logic                    proceed [2];
@@ -18,7 +18,7 @@
      int                      best;
      int                      h;
      int                      e;
-@@ -393,10 +396,25 @@
+@@ -395,10 +398,25 @@
        order[0] = 1;
      end
      order[1] = 1 - order[0];
@@ -44,7 +44,7 @@
      // fill candidates: conflict fills, then reuse fills
      fill_count = 0;
      for (int i = 0; i < 2; i++) begin
-@@ -518,6 +536,7 @@
+@@ -520,6 +538,7 @@
        slot_valid[i] = 1'b0;
      end
      fill_pointer = 0;
@@ -52,7 +52,7 @@
      refill_stage_valid = 1'b0;
  
      expected_dispatch_ready = '0;
-@@ -649,6 +668,7 @@
+@@ -657,6 +676,7 @@
      hit_count = 0;
      fill_pointer = 0;
      fill_count = 0;

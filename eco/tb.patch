@@ -1,6 +1,6 @@
 --- a/tb/skive_vrf_tb.sv
 +++ b/tb/skive_vrf_tb.sv
-@@ -2635,6 +2635,9 @@
+@@ -2640,6 +2640,9 @@
      string  name;
  
      name = $sformatf("early wakeup, fill %0d, port %0d, consumer in half %0d", fill, port, half);
@@ -10,7 +10,7 @@
      refresh(tag_of(9, 1));
      refresh(tag_of(13, 1));
      refresh(tag_of(10, 1));
-@@ -2706,6 +2709,334 @@
+@@ -2711,6 +2714,334 @@
      expect_lane({name, ": reader that must miss the invalid slot"}, reader, start + 8);
    endtask
  
@@ -345,7 +345,7 @@
    task automatic test_directed();
      int     tag;
      int     old_reader;
-@@ -2761,7 +3092,9 @@
+@@ -2766,7 +3097,9 @@
        end
      end
  
@@ -356,7 +356,7 @@
      for (int i = 0; i < 16; i++) begin
        refresh(tag_of(4 * i, 0));
      end
-@@ -2778,10 +3111,13 @@
+@@ -2783,10 +3116,13 @@
      wake(0, tag_of(1, 0), 1'b1);
      start = core_cycle;
      wait_idle();
@@ -373,7 +373,7 @@
  
      // Three sources on one bank pair: two conflict fills, then the grant
      for (int i = 0; i < 3; i++) begin
-@@ -2857,6 +3193,8 @@
+@@ -2862,6 +3198,8 @@
      wait_idle();
  
      fill_sweep();
