@@ -42,14 +42,16 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[1]}]
 
-# Scan enables, 40% of the shift period like the chains
+# Scan enables
 # Each clock's scan flops take their own enable, scan_en those on core_clk
 # and the clock gates, scan_ring_en those on ring_clk, so that no enable
 # path crosses between the clocks. Both are left free here, so that their
-# paths into the SE pins are timed.
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+# paths into the SE pins are timed. The top gets them at 40% of the shift
+# period and fans them out to the four slices, which took up to 1.2 ns more
+# in a top placement after its tree, so the slice counts on 6 ns.
+set_input_delay {*}$core_outside -max 6000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_outside -max 4000 [get_ports scan_ring_en]
+set_input_delay {*}$ring_outside -max 6000 [get_ports scan_ring_en]
 set_input_delay {*}$ring_outside -min 0 [get_ports scan_ring_en]
 
 # Functional ports keep their functional budgets
