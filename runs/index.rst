@@ -108,6 +108,11 @@ slice-route-10             slice     detailed   n/a              n/a          n/
 slice-route-10, repair     slice     sized      +10.2 (est.)     0 (est.)     +5.0 est. n/a      n/a    41 cells; route stopped at 7 markers
 slice-route-10, probe      slice     routed     -15.2            -140.0       +1.7 (FF) 0        8      23,454; no repair; scan_en -166.5 shift
 top probe, scan_en         top       tree       -125.2 (SE pin)  not read     n/a       n/a      n/a    slice tree views; repair stopped
+slice-route-11, 1st start  slice     detailed   n/a              n/a          n/a       0        17,665 edge column left free; stopped
+slice-route-11             slice     detailed   n/a              n/a          n/a       0        0      clean after iteration 21; 3 h 03 min
+slice-route-11, repair     slice     sized      +12.0 (est.)     0 (est.)     +5.6 est. n/a      58     9 cells; route held 58, stopped
+slice-route-11, probe      slice     routed     +4.8             0            +3.2 (FF) 0        0      23,441; no repair; skew 60.6, 7 slew
+top probe 2, two enables   top       global     +0.1 (est.)      0 (est.)     n/a       0        n/a    slice tree views; enables +4.8, +5.5 ns
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
