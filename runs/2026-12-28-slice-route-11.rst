@@ -87,6 +87,23 @@ The shift mode's worst setup path is now the collision bit's crossing
 enable crosses clocks. The 7 slew pins are those the repair stage sized.
 One grant register is clocked 60.6 ps before the port registers' mean, 1.8 ps
 beyond the 5% that sign-off allows; route 10's probe read 56.8 ps there.
+That register, ``u_grant.read_valid[2]``, stands alone in bank pair 2's
+channel (64.1, 33.8 um), and the tree builder hung it on a branch net
+(``clknet_1_1__leaf_core_clk_regs``, driven by a BUFx24) beside eight leaf
+buffers, so it misses the leaf buffer's delay that every other register
+has.
+
+What followed
+-------------
+
+After the tree, ``post_cts.tcl`` now gives each register on a net that
+also drives leaf buffers a leaf buffer of its own, of the leaves' size
+(``FLW-0926``). The tree stage alone was run again from this slice's
+placement in a scratch folder: one register was moved, and at SS on
+placement parasitics ``u_grant.read_valid[2]`` is clocked 11.8 ps before the
+registers' mean of 348.1 ps, against 48.1 ps before it without the change.
+The tree's repair then ended at +37.2 ps (+36.8 ps before) with 266 hold
+cells (256 before). The change has not been routed.
 
 ========================= ============================== ==============================
 figure                    route 10, probe                route 11, probe

@@ -195,8 +195,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   because one `scan_en` for both clocks missed the crossing's one-core-period
   bound by 166.5 ps at the routed slice and by 125.2 ps after the top's tree
   in a probe. The slice of this commit needs its repair stage's route to
-  finish, or the stage to go, and one grant register's clock 1.8 ps later
-  (`runs/2026-12-28-slice-route-11.rst`).
+  finish, or the stage to go, and one grant register's clock 1.8 ps later,
+  which the flow now gives by a leaf buffer of its own, tried only at the
+  tree stage (`runs/2026-12-28-slice-route-11.rst`).
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
