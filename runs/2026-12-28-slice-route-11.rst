@@ -5,10 +5,11 @@ Route 11 is the slice built by ``make -C flow slice-final`` at 8 threads
 from an empty build folder, at commit ``ab5a829``. It is the first slice
 with ``scan_ring_en`` on its four ``ring_clk`` flops, and its M5 strips over
 the bank macros' pin edges now reach the edge and are laid before the
-detailed route. The main route ended with no marker. The repair stage's
-route held 58 markers when the run was stopped, so the committed flow
-has no finished slice of this commit; a probe of the route stage's database,
-finished without the repair stage, was signed off.
+detailed route. The main route ended with no marker, and so did the repair
+stage's route, after 58 markers had stood for three iterations. Sign-off
+reads ``SIGNOFF OPEN``: everything passes but port skew, by 1.4 ps on one
+grant register, and the die-area goal, both listed. A probe of the route
+stage's database without the repair stage was signed off first.
 
 Synthesis to global route
 -------------------------
@@ -57,11 +58,9 @@ The repair stage sized the routed slice on its own extraction::
    [INFO FLW-0940] route repair, after hold repair: setup 12.0 ps, hold 5.6 ps, 0 slew and 0 capacitance violations
    [INFO FLW-0941] route repair: 9 changed cells, wires of 92 nets removed
 
-Its route of those 92 nets went 1,435, 238, 224, 61, 58 and 58 markers in
-six iterations of 3 to 7 minutes, as route 10's repair had, and was still
-running when the run was stopped. Rerouting a few nets in this slice has
-now stalled twice while the full route converged; the next layout has to
-settle whether the stage stays.
+Its route of those 92 nets went 1,435, 238, 224, 61, 58, 58 and 0 markers
+in seven iterations of 3 to 15 minutes, and the marker reroute had nothing
+to do. The route, the repair and the finishing stages took 4 h 25 min together.
 
 Sign-off of a probe
 -------------------
@@ -122,5 +121,21 @@ wire length               349,590 um                     350,252 um
 power (workload, TT)      69.8 mW                        69.8 mW
 ========================= ============================== ==============================
 
-Not run: the repair stage's result, the slice's timing views and merged GDS
-of this commit, and a sign-off of the committed flow's slice.
+Sign-off
+--------
+
+``signoff run signoff/vrf_slice.toml --record`` on the committed flow's
+slice (with the repair stage) reads ``SIGNOFF OPEN`` once the routing and
+electrical rows, under which nothing failed any more, are taken out of the
+pending list: 25 checks pass, and clocks and goals are open::
+
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.060245 ns (at most 0.0588), u_grant.read_valid[2]$_SDFF_PN0_/CLK at 0.2841, mean 0.3444; 1 of 1406 port registers over
+   OPEN  goals        0 of 1 items passed
+         fail die_area_um2: 11448 (at most 8950)
+
+Setup is +16.3 ps at SS in the functional mode and +868.6 ps in the shift
+mode, hold +6.0 ps at FF, the static drop 0.53%, the clock-pin slew 52.1 ps
+at TT, and power 69.8 mW on the workload. The slice's timing views were
+written from it (one corner a session; 260.0 ps of mean latency at SS). Its
+merged GDS, and the top and the ECO revision on it, were not built.

@@ -110,8 +110,9 @@ slice-route-10, probe      slice     routed     -15.2            -140.0       +1
 top probe, scan_en         top       tree       -125.2 (SE pin)  not read     n/a       n/a      n/a    slice tree views; repair stopped
 slice-route-11, 1st start  slice     detailed   n/a              n/a          n/a       0        17,665 edge column left free; stopped
 slice-route-11             slice     detailed   n/a              n/a          n/a       0        0      clean after iteration 21; 3 h 03 min
-slice-route-11, repair     slice     sized      +12.0 (est.)     0 (est.)     +5.6 est. n/a      58     9 cells; route held 58, stopped
+slice-route-11, repair     slice     sized      +12.0 (est.)     0 (est.)     +5.6 est. n/a      0      9 cells; 92 nets routed again
 slice-route-11, probe      slice     routed     +4.8             0            +3.2 (FF) 0        0      23,441; no repair; skew 60.6, 7 slew
+slice-route-11             slice     routed     +16.3            0            +6.0 (FF) 0        0      23,443; signed off OPEN (port skew)
 top probe 2, two enables   top       global     +0.1 (est.)      0 (est.)     n/a       0        n/a    slice tree views; enables +4.8, +5.5 ns
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 

@@ -24,7 +24,8 @@ it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
 106.0 x 108.0 um, and both die-area goals are open.
 
 Every layout figure below, but those of route 11 and the top probe,
-predates three changes, and no layout of this commit has been signed off. The core now takes the held configuration
+predates three changes, and no layout of this commit has passed sign-off.
+The core now takes the held configuration
 from the ring only at a synchronized toggle change, through a copy of its
 own at a core reset's release (three flops at the top); each clock's scan
 flops take a scan enable of their own (`scan_en` for `core_clk` and the
@@ -34,14 +35,13 @@ route (route 9) was signed off OPEN before them: its static drop (0.57%),
 clock checks, DRC, LVS and routing pass, and it misses setup by 18.3 ps on
 the writeback steering and slew on one pin by 4.6 ps
 (`runs/2026-12-26-slice-route-9.rst`). The slice of this commit (route 11,
-`runs/2026-12-28-slice-route-11.rst`) routed clean, with the M5 strips over
-the bank macros' pin edges laid before the route and up to the edge, but
-the repair stage's route of its 92 changed nets held 58 markers when the
-run was stopped. A probe of the route stage's database, signed off without
-the repair stage, passes slack in both modes (setup +4.8 ps at SS, hold
-+3.2 ps at FF), routing, LVS, DRC and the two faults of a late scan
-enable, and fails port skew (60.6 ps against 58.8 ps on one grant
-register), slew on 7 pins (329.1 ps against 320 ps) and the die-area goal.
+`runs/2026-12-28-slice-route-11.rst`), with the M5 strips over the bank
+macros' pin edges laid before the route and up to the edge, routed clean
+and is signed off OPEN: setup +16.3 ps at SS, hold +6.0 ps at FF, routing,
+LVS, DRC, electrical, the static drop (0.53%) and the two faults of a late
+scan enable pass, and port skew (60.2 ps against 58.8 ps on one grant
+register) and the die-area goal are open. The flow now gives that
+register a leaf buffer of its own, which has not been routed.
 A top probe on that slice's tree views met timing at global route, with
 both scan enables several nanoseconds inside the shift period
 (`runs/2026-12-28-top-probe-enables.rst`). The top and the ECO revision
@@ -194,10 +194,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   `ring_clk` flops now take `scan_ring_en`, timed against `ring_clk`,
   because one `scan_en` for both clocks missed the crossing's one-core-period
   bound by 166.5 ps at the routed slice and by 125.2 ps after the top's tree
-  in a probe. The slice of this commit needs its repair stage's route to
-  finish, or the stage to go, and one grant register's clock 1.8 ps later,
-  which the flow now gives by a leaf buffer of its own, tried only at the
-  tree stage (`runs/2026-12-28-slice-route-11.rst`).
+  in a probe. The slice of this commit needs one grant register's clock
+  1.4 ps later, which the flow now gives by a leaf buffer of its own, tried
+  only at the tree stage (`runs/2026-12-28-slice-route-11.rst`).
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
@@ -206,10 +205,10 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
   its east-west wires, not only the select trees.
 * The slice's repair after routing: sizing on the routed extraction reaches
   +10.6 to +12.0 ps with 9 to 41 cells, but the route of the changed nets
-  has stalled in every run (22 markers in
+  stalled in earlier runs (22 markers in
   `runs/2026-12-27-slice-route-repair-4.rst`, 2 in
-  `runs/2026-12-27-slice-route-repair-5.rst`, 7 in route 10 and 58 in
-  route 11), while the full route of route 11 converged.
+  `runs/2026-12-27-slice-route-repair-5.rst` and 7 in route 10); route 11's
+  stood at 58 for three iterations and then cleared.
 * The select loop: -109.3 ps routed against the 100 ps of margin that the
   ECO needs. The routed wires in the loop's area carry about 22% more
   capacitance than the global router estimated, which is why the repair
