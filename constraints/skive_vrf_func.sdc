@@ -115,7 +115,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # configuration at the ring edge at which it flips the toggle, and the
 # toggle then takes at least two core edges to pass the synchronizer, so the
 # held configuration is stable for at least one core period before it is
-# sampled. We therefore bound both to one core period rather than cut them.
+# sampled. The ring's own reset also enters a two-flop synchronizer on the
+# core side, which loads the defaults into the core-side copy while it is
+# seen. We therefore bound all three to one core period rather than cut them.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold between the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

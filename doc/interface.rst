@@ -383,7 +383,9 @@ from then on. ``ring_out_data`` is 0 while it acts.
 
 Minimum lengths: ``core_rst_n`` low for 16 ``core_clk`` cycles, and
 ``ring_rst_n`` low for 8 ``ring_clk`` cycles. At power-up both resets are
-applied together and both clocks run.
+applied together and both clocks run. The core then leaves its reset on the
+defaults, whatever the flops held at power-on, and keeps them until a
+written update arrives.
 
 Where requests meet
 -------------------

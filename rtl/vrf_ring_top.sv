@@ -5,7 +5,10 @@
 // during a core reset copies the held configuration into a core-side
 // register and sets a pending flag, and that copy is applied when the reset
 // ends, so that an update still in the synchronizer at the release is
-// applied only when its own toggle arrives.
+// applied only when its own toggle arrives. While the ring's reset is seen
+// on the core side, the copy holds the defaults, which the ring reset's own
+// update will bring, so that a power-up never applies a copy of a held
+// value from before the ring reset.
 module vrf_ring_top (
   input  logic ring_clk,
   input  logic ring_rst_n,
@@ -37,6 +40,7 @@ module vrf_ring_top (
   logic       toggle_synced;
   logic       toggle_seen;
   logic       toggle_change;
+  logic       ring_rst_synced_n;
   logic       pending;
   logic [2:0] held_core;
   logic [2:0] applied;
@@ -115,6 +119,13 @@ module vrf_ring_top (
     toggle_seen <= toggle_synced;
   end
 
+  // ring reset as the core sees it
+  vrf_sync u_ring_reset_sync (
+    .clk      (core_clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_rst_synced_n)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pending <= pending | toggle_change;
@@ -126,7 +137,9 @@ module vrf_ring_top (
   // held is sampled only where the synchronized toggle differs from the last
   // seen one, since that is the only edge at which it is known to be stable
   always_ff @(posedge core_clk) begin
-    if (toggle_change) begin
+    if (!ring_rst_synced_n) begin
+      held_core <= DEFAULTS;
+    end else if (toggle_change) begin
       held_core <= held;
     end
   end

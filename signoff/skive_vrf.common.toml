@@ -123,6 +123,11 @@ from = ["u_ring.toggle"]
 reason = "the update toggle of the ring crosses to core_clk through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset.local_rst_n"]
+reason = "the ring's distributed reset crosses to core_clk through a two-flop synchronizer, which holds the core-side copy of the configuration at its defaults while the ring reset is seen"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.held"]
 reason = "held configuration, loaded into the core-side copy and the applied configuration only at an edge where the synchronized toggle changes, so it has been stable for at least one core period"

@@ -124,8 +124,11 @@ module skive_vrf_ring_update;
   endfunction
 
   // Core edges, ports after each edge, and the held check at every change of
-  // applied. A load of the value that applied holds already is not seen here.
+  // applied once the core pin's low level fills its path, since before that
+  // the logic runs on power-on values. A load of the value that applied holds
+  // already is not seen here.
   int core_edges = 0;
+  bit core_was_reset = 1'b0;
   int loads_checked = 0;
   logic [2:0] ports_log[LOG_EDGES];
   longint edge_log[LOG_EDGES];
@@ -138,12 +141,13 @@ module skive_vrf_ring_update;
     in_reset = !dut.core_rst_n;
     edge_ps = now_ps();
     core_edges++;
+    if (core_path === 4'b0000) core_was_reset = 1'b1;
     #0.001;
     if (core_edges < LOG_EDGES) begin
       ports_log[core_edges] = ports;
       edge_log[core_edges] = edge_ps;
     end
-    if (!in_reset && dut.applied !== previous) begin
+    if (core_was_reset && !in_reset && dut.applied !== previous) begin
       loads_checked++;
       if (!held_stable(dut.applied, edge_ps)) begin
         $display("BENCH FAIL held stability: applied took %b at %0.3f ns, held %b since %0.3f ns",
@@ -321,6 +325,47 @@ module skive_vrf_ring_update;
     expect_ports(release_edge, core_edges, SECOND, "plain update applied at the release");
   endtask
 
+  // Both pins low from power-on and released together, from power-on flop
+  // values. The logic of each clock runs on those values until the zeros pass
+  // its pin path. With +case, the flops start at a case in which the ring's
+  // first edge flips the toggle before the ring reset acts, so that the core
+  // sees a change and copies the power-on held value; otherwise every value,
+  // pin paths too, is random for the seed. Ports must show the defaults from
+  // the core's release on, since no update is written.
+  task automatic power_up();
+    int release_edge;
+
+    if ($test$plusargs("case")) begin
+      ring_path = 4'b1111;
+      dut.data_in_reg = 1'b0;
+      dut.strobe_shift = 1'b0;
+      dut.strobe_update = 1'b0;
+      dut.strobe_capture = 1'b0;
+      dut.position = 3'b000;
+      dut.held = 3'b100;
+      dut.toggle = 1'b1;
+      dut.announce = 1'b1;
+      dut.u_toggle_sync.stage1 = 1'b1;
+      dut.u_toggle_sync.sync_out = 1'b1;
+      dut.toggle_seen = 1'b1;
+      dut.pending = 1'b1;
+`ifndef NO_HELD_CORE
+      dut.held_core = 3'b001;
+`endif
+    end else begin
+      ring_path = 4'($urandom);
+      core_path = 4'($urandom);
+    end
+    restart_history();
+
+    set_core_pin(1'b1, core_edge_ps(0, 86), release_edge);
+    ring_pin = 1'b1;
+    wait_until_ps(400000);
+
+    expect_ports(release_edge, core_edges, DEFAULTS, "power_up after the release");
+    $display("power_up: %0d core edges from the release checked", core_edges - release_edge + 1);
+  endtask
+
   // watchdog
   initial begin
     #20000;
@@ -334,13 +379,14 @@ module skive_vrf_ring_update;
     case (test)
       "two_updates": two_updates();
       "plain": plain();
+      "power_up": power_up();
       default: begin
         $display("BENCH FAIL unknown test '%s'", test);
         errors++;
       end
     endcase
 
-    if (loads_checked == 0) begin
+    if (loads_checked == 0 && test != "power_up") begin
       $display("BENCH FAIL %s: applied never changed out of reset", test);
       errors++;
     end

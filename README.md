@@ -125,8 +125,11 @@ at SS), and `make targets-eco` gives the base's results with 127,522 cells
 and the loop at -108.9 ps (`runs/2026-12-26-eco-route-1.rst`). Every check
 that ran its fault case failed on its broken copy; the ECO revision's
 scan-shift fault case did not finish. On this commit, `make ring-update`
-passes and its fault case (the copy that applies the held configuration at
-a reset's release) fails, as it must. `make floorplan-check` finds every
+passes (the power-up case and 200 random starts among its runs) and its
+fault cases fail, as they must: the copy that applies the held
+configuration at a reset's release fails `two_updates`, and the copy
+without the defaults during a ring reset fails the power-up case (and 9 of
+the 200 random starts). `make floorplan-check` finds every
 scan flop's `SE` on its own clock's enable on the placed slice, and fails
 on a copy with one `ring_clk` flop moved to `scan_en`. Flat timing's measure
 of the paths from both scan enables and its second fault case, and
@@ -172,7 +175,7 @@ Other targets:
 | `make slice`, `make top` | each level through placement |
 | `make xcheck` | four-state power-up simulation in Icarus |
 | `make late-capture` | bench runs `late_core` and `late_ring` in Verilator, with each reset synchronizer capturing the release one edge late, and their fault case |
-| `make ring-update` | bench runs `two_updates` and `plain` of the ring's top node in Verilator, with every change of the applied configuration checked against a held value stable for one core period, and their fault case on the old core side |
+| `make ring-update` | bench runs `two_updates`, `plain` and `power_up` of the ring's top node in Verilator, with every change of the applied configuration checked against a held value stable for one core period; `power_up` releases both resets together from a set power-on case and from 200 random starts and expects the defaults, and the fault cases run the two older core sides |
 | `make scanshift` | scan shift through every chain of both routed levels |
 | `make flat-timing` | flat timing of the routed block in `sta`, both modes at SS and FF, and its fault case |
 | `make targets` | the specification's targets that sign-off does not judge (slice utilization, SLVT share, cell and macro count, loop margin, clock insertion across the levels, summed IR drop), and its fault case |
