@@ -1,7 +1,10 @@
 # Skive-VRF build, checks and hand-off views
 
 SHELL := /bin/bash
+# The routers' results depend on their thread count, so each level's flow
+# runs at a fixed count: 8 for the slice, 12 for the top and its ECO.
 NUM_CORES ?= 8
+TOP_CORES ?= 12
 SIGNOFF_JOBS ?= 8
 OUT := build/signoff
 SLICE_RESULTS := build/flow/vrf_slice/results/asap7/vrf_slice/base
@@ -142,9 +145,9 @@ targets-eco:
 signoff: xcheck late-capture ring-update
 	$(MAKE) -C flow slice-final NUM_CORES=$(NUM_CORES)
 	signoff run signoff/vrf_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -C flow top-final NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow top-final NUM_CORES=$(TOP_CORES)
 	signoff run signoff/skive_vrf.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) eco-src eco-synth eco-patch eco-route
+	$(MAKE) eco-src eco-synth eco-patch eco-route NUM_CORES=$(TOP_CORES)
 	signoff run signoff/skive_vrf-eco.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k scanshift floorplan-check-top flat-timing targets eco-count scanshift-eco flat-timing-eco targets-eco
 

@@ -28,6 +28,13 @@ unset -nocomplain ::env(SKIVE_FLOW)
 set ::clock_tree_built 1
 set ::skive_views 1
 source $::env(SKIVE_SDC)
+
+# The SDC holds the scan enables at 0 outside the flow. They are freed here,
+# so that the view carries their setup and hold arcs to the scan flops and
+# clock gates for the level above to time in its shift mode. Its functional
+# mode holds its own enables at 0, and with them the view's pins.
+unset_case_analysis [get_ports {scan_en scan_ring_en}]
+
 # Before routing (4_cts, so that the top can start early) the wires are
 # estimated from placement.
 if {$stage eq "6_final"} {

@@ -46,6 +46,55 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Registers on branch nets
+# The tree builder can hang a lone register on a net that also drives leaf
+# buffers, and that register then misses a leaf buffer's delay: in slice
+# route 11 a grant register in a bank channel was clocked 60.2 ps before the
+# port registers' mean, over the 58.8 ps that port timing allows. Each such
+# register gets a leaf buffer of its own, of the leaves' size. This is done
+# here rather than after the tree, so that a routed level keeps its route.
+set branch_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_master ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set leaf_master $master
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [$master getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {$leaf_master eq "" || [llength $registers] == 0} {
+    continue
+  }
+  foreach register $registers {
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_branch_$branch_index"]
+    set leaf [odb::dbNet_create $block "clknet_branch_$branch_index"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$register getGroup] != "NULL"} {
+      [$register getGroup] addInst $buffer
+    }
+    incr branch_index
+  }
+}
+utl::info FLW 926 "registers on branch nets: $branch_index given a leaf buffer"
+repair_summary "after the branch registers' leaf buffers"
+
 # The timer's parallel search spins with a dozen threads beside a running
 # route (no pass of the repair in 13 minutes), so the repairs run on four
 # and the route on the flow's count.
