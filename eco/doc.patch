@@ -50,7 +50,7 @@
  Operand cache
  ~~~~~~~~~~~~~
  
-@@ -392,6 +435,8 @@
+@@ -394,6 +437,8 @@
  case                                             outcome
  ================================================ ================================================================
  two picks need the same bank pair                the older proceeds; the younger is cancelled, even for the same row
