@@ -114,6 +114,7 @@ slice-route-11, repair     slice     sized      +12.0 (est.)     0 (est.)     +5
 slice-route-11, probe      slice     routed     +4.8             0            +3.2 (FF) 0        0      23,441; no repair; skew 60.6, 7 slew
 slice-route-11             slice     routed     +16.3            0            +6.0 (FF) 0        0      23,443; signed off OPEN (port skew)
 top probe 2, two enables   top       global     +0.1 (est.)      0 (est.)     n/a       0        n/a    slice tree views; enables +4.8, +5.5 ns
+slice-route-12             slice     routed     +15.6            0            +5.8 (FF) 0        0      route 11 + leaf buffer; OPEN (die area)
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC

@@ -53,16 +53,16 @@ vrf_slice,bench_select_to_lane_cycles_min,4
 vrf_slice,bench_uops_per_kcycle,1942
 vrf_slice,bench_window_end_ns,4588
 vrf_slice,bench_window_start_ns,1060
-vrf_slice,cell_area_um2,3703.99
+vrf_slice,cell_area_um2,3704.43
 vrf_slice,core_area_um2,10984.9
 vrf_slice,die_area_um2,11448
 vrf_slice,excepted_endpoints,4
 vrf_slice,exceptions,5
-vrf_slice,hold_slack_ns,0.005981
+vrf_slice,hold_slack_ns,0.005832
 vrf_slice,max_delays_ns,1.176
 vrf_slice,period_ns,1.176
-vrf_slice,power_mw,69.845
-vrf_slice,setup_slack_ns,0.016312
+vrf_slice,power_mw,69.8568
+vrf_slice,setup_slack_ns,0.015564
 vrf_slice,synth_cells,22462
 vrf_slice,timed_endpoints,19671
-vrf_slice,wire_length_um,350275
+vrf_slice,wire_length_um,350274
