@@ -23,29 +23,23 @@ tracks, also with the crossbar's selects copied per column group, which made
 it worse (`runs/2026-12-25-slice-columns.rst`). The slice is therefore built
 106.0 x 108.0 um, and both die-area goals are open.
 
-Every layout figure below, but those of route 11 and the top probe,
-predates three changes, and no layout of this commit has passed sign-off.
-The core now takes the held configuration
+The slice of this commit is route 12 (`runs/2026-12-28-slice-route-12.rst`),
+signed off OPEN with only its die-area goal open: setup +15.6 ps at SS,
+hold +5.8 ps at FF, port skew 52.2 ps, the static drop 0.53%, routing, DRC,
+LVS, electrical and the faults of a late scan enable pass. It carries the
+three changes since the last top was built: each clock's scan flops take a
+scan enable of their own (`scan_en` for `core_clk` and the clock gates,
+`scan_ring_en` for `ring_clk`), which the shift mode times against that
+clock; the repair stage after routing gives a register that the tree
+builder hung on a branch net a leaf buffer of its own; and the slice's
+timing views carry both enables' arcs, so that the top's shift mode times
+them into the slices. At the top, the core takes the held configuration
 from the ring only at a synchronized toggle change, through a copy of its
-own at a core reset's release (three flops at the top); each clock's scan
-flops take a scan enable of their own (`scan_en` for `core_clk` and the
-clock gates, `scan_ring_en` for `ring_clk`), which the shift mode times
-against that clock; and the ECO route keeps the frozen clock tree's wires. The slice's last complete
-route (route 9) was signed off OPEN before them: its static drop (0.57%),
-clock checks, DRC, LVS and routing pass, and it misses setup by 18.3 ps on
-the writeback steering and slew on one pin by 4.6 ps
-(`runs/2026-12-26-slice-route-9.rst`). The slice of this commit (route 11,
-`runs/2026-12-28-slice-route-11.rst`), with the M5 strips over the bank
-macros' pin edges laid before the route and up to the edge, routed clean
-and is signed off OPEN: setup +16.3 ps at SS, hold +6.0 ps at FF, routing,
-LVS, DRC, electrical, the static drop (0.53%) and the two faults of a late
-scan enable pass, and port skew (60.2 ps against 58.8 ps on one grant
-register) and the die-area goal are open. The flow now gives that
-register a leaf buffer of its own, which has not been routed.
-A top probe on that slice's tree views met timing at global route, with
-both scan enables several nanoseconds inside the shift period
-(`runs/2026-12-28-top-probe-enables.rst`). The top and the ECO revision
-are still to be rebuilt and signed off on the routed slice.
+own at a core reset's release, and that copy holds the defaults while the
+ring's reset is seen (`runs/2026-12-28-ring-power-up.rst`); the ECO route
+keeps the frozen clock tree's wires. The top and the ECO revision have not
+yet been rebuilt on route 12, so every top figure below is from build 10,
+which predates these changes.
 
 The top is routed on the routed slice's views (build 10,
 `runs/2026-12-26-top-route-8.rst`). Its GDS is now merged from a copy of the
@@ -91,7 +85,7 @@ rests on the kit's typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off: setup -18.3 ps at SS (20 writeback endpoints), hold +3.6 ps at FF; top, sign-off of build 10: setup -109.3 ps at SS (322 endpoints, select loop), hold -1.5 ps at FF on one scan input; flat (build 10 with the routed slices): setup -109.3 ps at SS, hold +9.8 ps at SS and -0.4 ps at FF | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
+| clock | 1.176 ns (850 MHz), setup and hold with OCV in every mode | slice, sign-off of route 12: setup +15.6 ps at SS, hold +5.8 ps at FF, shift setup +868.6 ps; top, sign-off of build 10: setup -109.3 ps at SS (322 endpoints, select loop), hold -1.5 ps at FF on one scan input; flat (build 10 with the routed slices): setup -109.3 ps at SS, hold +9.8 ps at SS and -0.4 ps at FF | `runs/2026-12-28-slice-route-12.rst`, `runs/2026-12-26-top-route-8.rst` |
 | select loop margin | at least 100 ps setup slack at SS after routing | not met: build 10 routed at -109.3 ps (flat timing and sign-off agree) from +0.01 ps after the repair at global route, the routed wires in the loop's area carrying about 22% more capacitance than estimated; sized on the extraction it reaches +10.0 ps (est., not yet routed); the first top routed at -61.5 ps; the ECO's netlist patch takes about 48 ps more (placement parasitics, scratch top); every attempt is in `doc/loop_closure.rst` | `runs/2026-12-26-top-route-8.rst`, `runs/2026-12-24-top-route-1.rst`, `runs/2026-12-26-eco-patch-3.rst`, `runs/2026-12-27-top-route-repair.rst` |
 | throughput | at least 1,700 micro-ops per 1,000 cycles | 1,942 (bench `workload`); 1,284 with alternating halves, for information | `signoff run --only bench` |
 | latency | select to operands at most 5 cycles; refill exactly 2 | 4 and 2 (`select_to_lane_cycles`, `refill_cycles`, every bench run) | same |
@@ -100,8 +94,8 @@ rests on the kit's typical-only views.
 | SLVT | at most 25% of cells | slice 15.1%, top 17.7%, block 15.8% (routed) | `make targets` on build 10 |
 | slice utilization | 53% | 37.7% placed and 42.3% routed at 108.0 um, not met; 52.2% placed at the locked 84.24 um, which does not route | `make floorplan-check` (fails, accepted in CI through `signoff/pending`), `runs/2026-12-25-slice-columns.rst` |
 | outline | about 3:1, slice channels at most 12 um; locked die areas 8,950 um2 (slice) and 66,500 um2 (block) | 465.9 x 166.3 um (2.8:1), 10.2 um channels; 11,448 and 77,481 um2, not met | `doc/plan.rst` |
-| static IR drop | 3% per rail (2% top, 1% slice) | slice 0.57% (VDD) and 0.42% (VSS); top 1.43% (VDD) and 1.49% (VSS) fed at the bump points; 2.01% and 1.91% summed over the levels, met | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
-| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, and DRC passes on its 160 of 799 windows since the slice's bank-macro vias have one cut row and its 44 narrower vias at the macros' edges are removed (before them, 508 M4.W.3 and then 26 M4.W.3 and 16 M4.S.2 markers that the slice's own sample had missed); ASAP7 has no antenna rules | `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
+| static IR drop | 3% per rail (2% top, 1% slice) | slice 0.53% (VDD) and 0.39% (VSS) on route 12; top 1.43% (VDD) and 1.49% (VSS) fed at the bump points on build 10; 2.01% and 1.91% summed over build 10 and its slice (route 9, 0.57% and 0.42%), met | `runs/2026-12-28-slice-route-12.rst`, `runs/2026-12-26-slice-route-9.rst`, `runs/2026-12-26-top-route-8.rst` |
+| DRC, LVS, antennas | as a stock block | slice: DRC and LVS pass on route 12 (DRC on 36 of 121 windows; LVS traces metal only, the kit has no deck); top, build 10 with the slice merged under renamed via cells: LVS passes, and DRC passes on its 160 of 799 windows since the slice's bank-macro vias have one cut row and its 44 narrower vias at the macros' edges are removed (before them, 508 M4.W.3 and then 26 M4.W.3 and 16 M4.S.2 markers that the slice's own sample had missed); ASAP7 has no antenna rules | `runs/2026-12-28-slice-route-12.rst`, `runs/2026-12-26-top-gds-merge.rst`, `runs/2026-12-27-slice-route-repair-4.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
 | ECO revision | same targets; at most 300 top cells added or moved, slices and clock tree frozen, equivalent to the patched RTL | 17 cells added, 0 removed or moved (fill cells apart), clock tree unchanged; equivalence with the patched RTL passes; setup -108.9 ps at SS (base -109.3), the fill registers of the tag array 21.7 to 25.9 ps worse and the grant registers about 46 ps better after the reroute around the room; hold -1.8 ps at FF on the base's scan input; bench 13 of 13, 1,942 micro-ops per 1,000 cycles; gate-level tests pass; DRC passes since the slice's macro-edge vias are gone; sign-off OPEN with 26 checks passed, every miss a listed pending item | `runs/2026-12-26-eco-route-1.rst`, `runs/2026-12-27-eco-gatesim-ring.rst`, `runs/2026-12-27-slice-route-repair-5.rst` |
 | coverage, mutants | 90% lines and branches; mutant thresholds | pass at both levels, no survivor: slice and top 30 of 30 mutants and 20 of 20 control mutants caught; lines and branches 100% at the top | `make bench` |
 
@@ -192,26 +186,16 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 
 ## What is open
 
-* The new layout of both levels and of the ECO revision on this commit's
-  RTL and constraints, and their sign-off (see the status above). The
-  `ring_clk` flops now take `scan_ring_en`, timed against `ring_clk`,
-  because one `scan_en` for both clocks missed the crossing's one-core-period
-  bound by 166.5 ps at the routed slice and by 125.2 ps after the top's tree
-  in a probe. The slice of this commit needs one grant register's clock
-  1.4 ps later, which the flow now gives by a leaf buffer of its own, tried
-  only at the tree stage (`runs/2026-12-28-slice-route-11.rst`).
+* The top and the ECO revision on route 12, and their sign-off. The top's
+  flow, the repair stage after its route and the ECO route with the frozen
+  clock wires have not yet run on this commit; the repair stage has never
+  produced a routed top (`runs/2026-12-27-top-route-repair-2.rst`).
 
 * The outline: the locked 106.0 x 84.24 um slice does not route, so the
   slice is 108.0 um tall, the die 166.32 um, and the die-area goals and the
   53% utilization are missed (`runs/2026-12-25-slice-columns.rst`). Further
   attempts have to move logic out of the band above the macro row or cut
   its east-west wires, not only the select trees.
-* The slice's repair after routing: sizing on the routed extraction reaches
-  +10.6 to +12.0 ps with 9 to 41 cells, but the route of the changed nets
-  stalled in earlier runs (22 markers in
-  `runs/2026-12-27-slice-route-repair-4.rst`, 2 in
-  `runs/2026-12-27-slice-route-repair-5.rst` and 7 in route 10); route 11's
-  stood at 58 for three iterations and then cleared.
 * The select loop: -109.3 ps routed against the 100 ps of margin that the
   ECO needs. The routed wires in the loop's area carry about 22% more
   capacitance than the global router estimated, which is why the repair
