@@ -156,11 +156,13 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the lock comparison, the bench with coverage and mutants at both
-levels, the ring update bench and its fault case, the slice flow through
+levels, the ring update bench and its fault cases, the slice flow through
 placement, the floorplan and scan check (whose failure is accepted only for
 misses listed in `signoff/pending`) and its fault cases, and early sign-off at both levels
-(20.1 minutes on this machine from a clean clone at commit `b3bf3da`, beside
-a layout run).
+(23.6 minutes on this machine from a clean clone at commit `80dc368`, beside
+a layout run). The routers' results depend on their thread count, so the
+layout targets run the slice at 8 threads (`NUM_CORES`) and the top and its
+ECO at 12 (`TOP_CORES`).
 Other targets:
 
 | target | what it does |
