@@ -115,6 +115,7 @@ slice-route-11, probe      slice     routed     +4.8             0            +3
 slice-route-11             slice     routed     +16.3            0            +6.0 (FF) 0        0      23,443; signed off OPEN (port skew)
 top probe 2, two enables   top       global     +0.1 (est.)      0 (est.)     n/a       0        n/a    slice tree views; enables +4.8, +5.5 ns
 slice-route-12             slice     routed     +15.6            0            +5.8 (FF) 0        0      route 11 + leaf buffer; OPEN (die area)
+top build 11               top       global     +0.3 (est.)      0 (est.)     +8 (est.) 0        n/a    on slice route 12; 26,986 synthesized
 ========================== ========= ========== ================ ============ ========= ======== ====== ========================================
 
 Area and utilization of the placed levels are in the records. The DRC
