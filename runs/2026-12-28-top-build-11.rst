@@ -35,6 +35,9 @@ The route stage runs at 12 threads. Its markers by iteration::
    markers    21,530  7,478  7,038  1,654  674  445  274  257  215  105  87   37   14
    minutes    16      23     20     18     11   9    7    7    8    10   12   19   14
 
+Iterations 13 to 18 went on to 55, 5 and then 3 markers by the last reading
+(about 6 h 15 min into the route).
+
 The remaining iterations, the repair stage after routing, the finishing
 stages, sign-off and the ECO revision on this base had not run when this
 record was written.
