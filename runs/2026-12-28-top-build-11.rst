@@ -35,9 +35,17 @@ The route stage runs at 12 threads. Its markers by iteration::
    markers    21,530  7,478  7,038  1,654  674  445  274  257  215  105  87   37   14
    minutes    16      23     20     18     11   9    7    7    8    10   12   19   14
 
-Iterations 13 to 18 went on to 55, 5 and then 3 markers by the last reading
-(about 6 h 15 min into the route).
+Iterations 13 to 23 went 14, 5, 5 and then 1 marker from iteration 16 to
+the last. The marker reroute then held 2 markers on 2 signal nets through
+its three rounds, and the stage wrote its database with them after 6 h 17
+min. The repair stage after routing read on its extraction::
 
-The remaining iterations, the repair stage after routing, the finishing
+   [INFO FLW-0940] route repair, before: setup -106.0 ps, hold -1.0 ps, 259 slew and 0 capacitance violations
+   [INFO FLW-0926] registers on branch nets: 0 given a leaf buffer
+
+so the routed loop lost about 106 ps against the global-route estimate, as
+on build 10.
+
+The rest of the repair stage, the finishing
 stages, sign-off and the ECO revision on this base had not run when this
 record was written.
